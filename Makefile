@@ -204,26 +204,29 @@ include scripts/checks.mk
 
 # SIGN-OFF
 # Both levels from the checkout to GDS, the sign-off run of each, and the
-# project's own checks. Every part runs even after one has failed.
-SIGNOFF_STEPS := signoff-partition signoff-top own-checks
-.PHONY: signoff $(SIGNOFF_STEPS)
+# project's own checks. The top's run and the own checks go side by side
+# once both levels are finished; every part runs even after one has failed.
+# SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-partition signoff-top
 signoff:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "sign-off step $$step: passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "sign-off step $$step: FAILED"; \
-	  fi; \
-	done; \
+	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); echo "sign-off step $$2: passed"; \
+	  else failed=$$((failed + 1)); echo "sign-off step $$2: FAILED"; fi; }; \
+	status=0; $(MAKE) --no-print-directory signoff-partition || status=$$?; count $$status signoff-partition; \
+	status=0; $(MAKE) --no-print-directory gds-top power-sources || status=$$?; count $$status layout-top; \
+	mkdir -p build; \
+	( $(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.status ) & \
+	status=0; $(MAKE) --no-print-directory signoff-top || status=$$?; count $$status signoff-top; \
+	wait; cat build/own_checks.log; count $$(cat build/own_checks.status) own-checks; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 signoff-partition: gds-partition views-partition
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_PARTITION) --out build/so_partition
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_PARTITION) --out build/so_partition $(SIGNOFF_FLAGS)
 
 signoff-top: gds-top power-sources
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_TOP) --out build/so_top
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_TOP) --out build/so_top $(SIGNOFF_FLAGS)
 
 # CI
 # flow/flow.mk may add its own checks to CI_TARGETS.
