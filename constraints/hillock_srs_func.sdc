@@ -39,18 +39,17 @@ set_output_delay {*}$fabric -max 1111 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # SCAN PORTS
-# The chains shift only in shift mode, where these ports are timed. Here the
-# outputs keep their shift budget against clk, so that every port has a
-# delay, and their paths are false, since scan_out repeats a functional flop.
-set_output_delay {*}$core -max 1111 [get_ports scan_out*]
+# The chains shift only in shift mode, where these ports get their budgets.
+# Here scan_out repeats a functional flop and nothing outside reads it, so it
+# is timed within the core period with no delay outside, and needs no
+# exception.
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # scan_in reaches only SI pins, unused while scan_en is low. Chains of
 # group 3 start in the fabric tree, so the inputs are bounded like the
 # resets rather than timed against clk.
 set_max_delay 1111 -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-# scan_out carries no data outside shift
-set_false_path -to [get_ports scan_out*]
 # scan_en is held low for the whole mode and changes only between modes.
 # Group 3 holds flops of both trees, so it is bounded like the resets, and
 # its hold is timed in shift, where it switches.

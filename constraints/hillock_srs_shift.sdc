@@ -37,10 +37,10 @@ foreach group {0 1 2 3} {
 }
 
 # FUNCTIONAL PORTS
-# Every flop loads SI while the chains shift, so the functional ports carry
-# nothing that is captured. They keep their budgets against the shift clock
-# of the group that holds their registers, so that every port has a delay,
-# and their paths are false.
+# Every flop loads SI while the chains shift, so nothing is captured from the
+# functional inputs and nothing outside reads the outputs. They keep their
+# functional budgets against the shift clock of the group that holds their
+# registers and are timed like any port, with no exception.
 set west [at_mean_arrival scan_clk0]
 set_input_delay {*}$west -max 450 $west_inputs
 set_input_delay {*}$west -min 0 $west_inputs
@@ -55,10 +55,6 @@ set_input_delay {*}$east -max 1111 $ahb_inputs
 set_input_delay {*}$east -min 0 $ahb_inputs
 set_output_delay {*}$east -max 1111 $ahb_outputs
 set_output_delay {*}$east -min 0 $ahb_outputs
-# functional inputs reach only D pins, unused while the chains shift
-set_false_path -from [concat $west_inputs $east_inputs $ahb_inputs]
-# functional outputs are not sampled during shift
-set_false_path -to [concat $west_outputs $east_outputs $ahb_outputs]
 
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers,
