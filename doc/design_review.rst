@@ -40,7 +40,7 @@ each row.
    * - R5
      - A BIST start during traffic corrupts the calendars, and a decrement at count zero wraps to 1,023 and stalls an entry for good.
      - serious
-     - A start is taken only when the whole pipeline is empty, otherwise ERROR; readies low and ``deq_nonempty`` zero during BIST and clearing; pointers, occupancy and ages cleared and the table swept; the count stops at zero with a sticky error bit.
+     - A start is taken only when the whole pipeline is empty and is otherwise answered ERROR. The readies are low and ``deq_nonempty`` is zero during BIST and the clearing after it, which clears pointers, occupancy and ages and sweeps the table. A decrement at count zero leaves the count at zero and sets a sticky error bit.
      - ``bist`` run; memory BIST of all 24 macros on the netlists (own checks)
    * - R6
      - Ready is a flop output and stays high through the cycle in which ``rst_n`` falls, so a transfer is counted that the reset drops.
@@ -56,22 +56,22 @@ each row.
      - One scan-enable pin timed against ``scan_clk0`` leaves about 55 ps to reach the flops of the next shift clock.
      - serious
      - ``scan_en[3:0]``, one for each shift clock, each timed against its own clock.
-     - shift-mode timing of the routed partition (route-p2); the top is not routed
+     - shift-mode timing of both routed levels in the sign-off (runs ``so_partition`` and ``so_top2``, commit e51e3d7): hold +11.1 ps in the partition and +5.3 ps at the top, both at FF
    * - R9
      - Hold buffers at the top pass 8% of cell area: the bank inputs need about 50 ps of hold and the partitions are clocked later than the top.
      - serious
      - Bank clock pins tapped about 60 ps early; the top's tree reaches each partition's ``clk`` early by its insertion delay.
-     - hold-buffer share after the clock tree (not run yet)
+     - cell-share check on route-t8 (own checks): hold buffers 6.36% of the top's cell area and 3.53% of the partition's; bank taps and partition pins in the top's clock tree (route-t1 to route-t5)
    * - R10
      - A 1.8% top share of the IR budget does not fit with checkerboard bumps 70.7 um apart per rail and a packed row of banks.
      - serious
      - 2.1% for the top and 0.3% for the partition; banks spread along the spine; M8 and M9 sized for the top's share.
-     - IR of the routed partition, 0.21% (route-p2); the top's drop estimate at placement only
+     - sign-off drop of both routed levels (runs ``so_partition`` and ``so_top2``, commit e51e3d7): 0.21% in the partition and 1.83% at the top; shift-mode drop 0.12% and 0.39% (own checks on route-t8). Both sign-off figures count the macros' stated power on top of their Liberty power
    * - R11
      - The top sharing ``scan_clk0`` with partition 0 makes that edge move about 1.6 times the flops of the others.
      - serious
      - The top's flops in four shift groups, each behind its own root mux on ``scan_clk<k>``.
-     - chain description: the banks are shared among the groups, which hold 2,458 to 3,037 flops (place-t2)
+     - shift-mode timing of the routed top in four groups (run ``so_top2``, commit e51e3d7) and the scan shift simulation of all 40 chains on route-t8 (own checks), with the top's chains at 1,303 to 1,304 flops
    * - R12
      - Chain numbering gave partition 0 the top's chains 0 to 7.
      - minor

@@ -357,6 +357,185 @@ complement. The top's engine tests the eight banks in parallel, and each
 partition's engine its four RAMs in parallel. A read that differs sets
 that macro's fail bit.
 
+Constraints
+-----------
+
+Each level has one constraint file per mode, and the modes of a level share
+its uncertainty, derates, drivers, loads and port groups. The bist mode
+reads the func constraints and adds one case analysis. Beyond the clocks
+and port budgets, the constraints hold the exceptions below. There is no
+multicycle path at either level.
+
+At the top, the endpoints of each exception are those that the sign-off
+counts for it in each mode (run ``so_top2``, commit e51e3d7). Where a
+``set_max_delay`` and a ``set_false_path -hold`` share their start, one row
+gives both, and each covers the same endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 25 30 10 26
+
+   * - mode
+     - exception
+     - covers
+     - endpoints
+     - reason
+   * - func, bist
+     - case analysis 0 on ``test_mode``
+     - the clock-root muxes, which pass ``clk`` and ``hclk``
+     - \-
+     - ``test_mode`` is static and low outside shift
+   * - func, bist
+     - case analysis 0 on ``scan_clk0`` to ``scan_clk3``
+     - the shift clocks
+     - \-
+     - idle outside shift, and kept out of the muxes' redundant arcs
+   * - bist
+     - case analysis 0 on ``u_march.busy`` QN
+     - the banks' BIST select, held at 1
+     - \-
+     - the March engine drives the banks for the whole run
+   * - func, bist
+     - ``set_max_delay 1111`` and hold cut from ``scan_in``
+     - SI pins of 8 top flops and the 32 ``scan_in`` pins of the partitions
+     - 40
+     - SI is not loaded while ``scan_en`` is low. Group 3 chains start in the
+       fabric tree, so the inputs are bounded like the resets.
+   * - func, bist
+     - false path to ``scan_out``
+     - the 40 ``scan_out`` ports
+     - 40
+     - ``scan_out`` repeats a functional flop and is read only in shift
+   * - func, bist
+     - ``set_max_delay 1111`` and hold cut from ``scan_en``
+     - SE pins of 10,430 flops and 327 clock gates, and ``scan_en`` of the
+       four partitions
+     - 10,761
+     - ``scan_en`` is held low in these modes and changes only between
+       modes. Its hold is timed in shift.
+   * - func, bist
+     - ``set_max_delay 1111`` and hold cut from ``rst_n``
+     - the core synchronizer's two reset pins, and the 134 outputs that
+       ``rst_n`` gates (``ing_ready``, ``deq_ready``, the responses)
+     - 136
+     - asserted asynchronously and released through the synchronizer
+   * - func, bist
+     - ``set_max_delay 2222`` and hold cut from ``hresetn``
+     - the fabric synchronizer's two reset pins
+     - 2
+     - as ``rst_n``, in one fabric period
+   * - func, bist
+     - ``set_max_delay 1111 -ignore_clock_latency`` and hold cut from
+       ``clk`` to ``hclk``
+     - D pins of the bridge's read data (32) and error flag, and the
+       first stages of its two synchronizers
+     - 35
+     - the register block holds its answer until the request falls
+   * - func, bist
+     - the same from ``hclk`` to ``clk``
+     - D pins of the register block (853) and 2 SI pins where a chain
+       steps from the fabric tree into the core tree
+     - 855
+     - the bridge holds address, size, direction and data until it sees
+       the acknowledge
+   * - shift
+     - case analysis 1 on ``test_mode``
+     - the clock-root muxes, which pass the shift clocks
+     - \-
+     - ``test_mode`` is static and high in shift
+   * - shift
+     - case analysis 0 on ``clk`` and ``hclk``
+     - the functional clocks
+     - \-
+     - idle while the chains shift
+   * - shift
+     - false path from the functional inputs
+     - D pins of 450 flops and enables of 3 clock gates
+     - 453
+     - every flop loads SI and every gate is open while ``scan_en`` is high
+   * - shift
+     - false path to the functional outputs
+     - 260 ports
+     - 260
+     - not sampled while the chains shift
+   * - shift
+     - ``set_max_delay 1111`` and hold cut from ``rst_n``
+     - as in func
+     - 136
+     - as in func
+   * - shift
+     - ``set_max_delay 2222`` and hold cut from ``hresetn``
+     - as in func
+     - 2
+     - as in func
+
+The partition has two case analyses and no timing exception. In func and
+bist ``scan_en`` is held at 0, so every flop loads D and every clock gate
+follows its enable. It is left free only in the timing views written for
+the top, which time the scan enable in the top's shift mode. In bist the
+RAMs' BIST select is held at 1 through ``u_march.busy`` QN, as at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - case analyses
+     - exceptions
+     - endpoints, summed over exceptions
+     - distinct endpoints
+   * - top
+     - func
+     - 2
+     - 13
+     - 23,698
+     - 11,869
+   * - top
+     - bist
+     - 3
+     - 13
+     - 23,698
+     - 11,869
+   * - top
+     - shift
+     - 2
+     - 6
+     - 989
+     - 717
+   * - partition
+     - func
+     - 1
+     - 0
+     - 0
+     - 0
+   * - partition
+     - bist
+     - 2
+     - 0
+     - 0
+     - 0
+   * - partition
+     - shift
+     - 0
+     - 0
+     - 0
+     - 0
+
+The sign-off counts each constraint line once, 24 at the top and 2 in the
+partition, and adds the endpoints of every exception in every mode, 48,385
+at the top. Of these, 43,044 are the ``scan_en`` pair in func and bist
+(four times 10,761). At the top ``scan_en`` is bounded rather than held by
+case analysis, so that the SI arcs stay timed and the chains' steps between
+the core and fabric trees keep the crossing bound. The distinct endpoints
+were counted by ``scripts/exception_endpoints.tcl`` on the same databases.
+
+No exception cuts a path that carries data in its mode. The reset and
+crossing paths do carry data, and they stay bounded by their
+``set_max_delay``. Three false paths lie inside one clock: the
+``scan_out`` ports in func, and the functional inputs and outputs in shift.
+The testbench checks that every ready and response is low while ``rst_n``
+is low. The liveness check of each row is in the run records (exceptions).
+
 Floorplan
 ---------
 
@@ -368,16 +547,21 @@ placed MX so that their pins face north. The channels between the
 northern and between the southern partitions are at most 10 um wide.
 
 Partitions are 2:1 rectangles at 52% utilization, sized from the first
-synthesis with every flop counted as a scan flop. Each partition's four
-calendar RAMs sit on its outer edge, in one orientation, each above the
-logic of its own port, with a channel on their left for pin access and
-hold buffers. The eight table banks stand along the spine, R0, spread
-between the quantizers (west) and dispatch (east). Ingress registers sit
-at the west end of the spine and egress registers at the east end,
-against the pins. Ingress pins are on the west edge and dequeue pins on
-the east edge, both within the spine's height. AHB-Lite, test, clock and
-reset pins are on the south edge, with the clocks in the middle under the
-channel.
+synthesis with every flop counted as a scan flop. The 52% is held to the
+synthesized cells, counted with their scan twins, and the RAMs over the
+core area, before placement. The placed and routed partition reads higher,
+because placement buffers, the clock tree and hold cells are added, and
+those figures are not held to 52% (the README, Status, gives them).
+
+Each partition's four calendar RAMs sit on its outer edge, in one
+orientation, each above the logic of its own port, with a channel on their
+left for pin access and hold buffers. The eight table banks stand along
+the spine, R0, spread between the quantizers (west) and dispatch (east).
+Ingress registers sit at the west end of the spine and egress registers at
+the east end, against the pins. Ingress pins are on the west edge and
+dequeue pins on the east edge, both within the spine's height. AHB-Lite,
+test, clock and reset pins are on the south edge, with the clocks in the
+middle under the channel.
 
 Partitions route on M1 to M6 with their power pins on M6. The top routes
 signals up to M7. M8 and M9 carry only power, from bumps on a 50 um pitch
@@ -452,6 +636,38 @@ partition 0.3%, for both the functional and the shift workload. The bumps
 alternate VDD and VSS on a 50 um pitch, so each rail's bumps are 70.7 um
 apart. For IR the macros count 3 mW for each 256x64 and 2.5 mW for each
 128x64 in functional mode, and 0.1 mW each in shift.
+
+The sign-off's drop analysis adds these stated figures to the power of
+each macro's own Liberty model at the workload, so in functional mode a
+macro counts for both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - Liberty model at the workload
+     - stated
+     - counted
+     - run
+   * - bank, 128x64
+     - 4.98 mW
+     - 2.5 mW
+     - 7.48 mW
+     - ``so_top2``
+   * - calendar RAM, 256x64
+     - 2.56 mW
+     - 3.0 mW
+     - 5.56 mW
+     - ``so_partition``
+
+The stated figures add 12 mW to the partition's 27.4 mW, and 68 mW to the
+top's 185.5 mW (20 mW in the banks and 48 mW through the partitions). We
+estimate that they raise the top's drop by 0.51 points on VDD (1.77%
+against about 1.25%) and by 0.58 points on VSS (1.83% against about
+1.25%), and leave the partition's drop unchanged, since its worst point
+lies among the logic, away from the RAMs. The estimate and its method are
+in the run records (macro power). The shift-mode drop checks take 0.1 mW in
+place of each macro's Liberty power, so they count each macro once.
 
 Hold buffers stay under 8% of cell area and SLVT cells at most 25% of the
 instances at each level.
