@@ -1,0 +1,653 @@
+Hillock-SRS integration notes
+=============================
+
+``hillock_srs`` is a hard block of 347.490 x 232.740 um (80,875 um2) in
+ASAP7, and the chip places 32 copies of it. Each copy schedules sixteen
+egress ports at 900 MHz, takes its descriptors on the west edge, answers
+dequeue requests on the east edge and is programmed over AHB-Lite on the
+south edge. It draws its supplies only from bumps on its own M8 and M9
+mesh. These notes give what the chip needs to place, power, clock, reset,
+test and time the copies. Behaviour at the ports and the registers is in
+the interface note, and the structure in the specification. Every figure
+names its run, and the runs are listed at the end.
+
+Outline and pins
+----------------
+
+The block is a rectangle with four hardened partitions (``srs_partition``,
+167.454 x 85.050 um) at its corners and a spine between them, 59.94 um
+high, that holds the top's logic and the eight flow-table banks. The core
+is inset 1.296 um from the east and west edges and 1.35 um from the north
+and south edges. All 609 signal pins lie on three edges. The north edge
+has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 12 30
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span from the die's lower-left corner
+   * - west
+     - ``ing_valid``, ``ing_desc0``, ``ing_desc1``, ``ing_ready``,
+       ``ing_port_hold``, ``ing_port_hold_long``, ``ing_long_limit``
+     - 255
+     - M4, M6
+     - y = 89.7 to 128.3 um
+   * - east
+     - ``deq_req_*``, ``deq_ready``, ``deq_rsp_*``, ``deq_nonempty``,
+       ``deq_backlog``
+     - 175
+     - M4, M6
+     - y = 91.8 to 114.6 um
+   * - south
+     - AHB-Lite (86), ``clk``, ``hclk``, ``scan_clk0`` to ``scan_clk3``,
+       ``rst_n``, ``hresetn``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 179
+     - M7
+     - x = 133.8 to 213.7 um; clocks at 173.8 to 175.2 um, resets and
+       ``test_mode`` at 175.3 to 177.7 um
+
+Pin positions are from the routed top (route-t8), and the abstract of the
+hand-off gives each one.
+
+Placement in the chip
+---------------------
+
+The block uses every layer over its whole outline. Signals route up to M7
+at the top and up to M6 inside the partitions. M7 runs vertically over the
+partitions too. It carries part of the top's signals there (30,723 um of
+M7 wire in all, ``so_top2``) and the M7 supply straps that join the
+partitions' M6 supply pins. M8 and M9 carry only the supply mesh. The
+abstract therefore blocks M1 to M9 across the whole outline, and nothing
+of the chip's may be placed or routed over any part of the block, the
+partitions included. The chip's wires reach the block only at its pins, in
+channels along the west, east and south edges.
+
+The supply mesh is laid under the bump sites (see Power), so the chip must
+place each copy with its bump sites on the chip's 50 um bump grid. The
+sites are centred on the die, and the VDD and VSS pattern maps onto itself
+when the block is mirrored, so R0, MX, MY and R180 all keep it. R90 and
+R270 would turn the M8 and M9 straps across the chip's own. Copies stepped
+by a whole number of bump pitches (for example 350 x 250 um, which leaves
+2.51 um and 17.26 um between dies) keep every site on the grid. With an odd
+number of pitches between copies their rails do not continue one
+checkerboard, and the chip's bump map follows each copy's sites. Abutting
+copies and the channel widths needed for the edge pins were not checked.
+
+Power
+-----
+
+The top's grid has rails on M1 and M2, M5 and M6 straps in the spine,
+M7 straps of 0.544 um on a 5.4 um pitch over the whole block, and an M8
+and M9 mesh of 2.0 um straps, 2.0 um apart, on a 12.5 um pitch. A VDD and
+VSS pair of M8 straps runs under every bump row and a pair of M9 straps
+under every bump column. The abstract gives the M9 straps as the block's
+``VDD`` and ``VSS`` pins. The partitions are fed over their M6 straps from
+the top's M7.
+
+Bumps stand on a 50 um pitch in seven columns and five rows, at x =
+23.745 + 50c um and y = 16.370 + 50r um from the die's lower-left corner,
+with 16 um pads. VDD takes the sites where c + r is even (18 bumps) and
+VSS the others (17 bumps), a checkerboard in which each rail's bumps are
+70.7 um apart. The drop analysis took the rail's M8 and M9 straps under
+each pad, at points 2 um apart, as ideal sources (312 points for VDD and
+291 for VSS), so the chip's bump map must give each site the rail listed
+here.
+
+Of the chip's drop budget the block takes 3% of 0.70 V per rail at 1.25
+times the power of each workload, from its bumps to its cells. That is
+2.4% at the measured power, of which the top has 2.1% (bumps to partition
+pins) and each partition 0.3%. The package and anything above the bumps
+are the chip's. The two levels' drops add, and the table adds the worst
+rail of each level although the worst points lie apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 22 13 13
+
+   * - workload
+     - power of a copy
+     - top, VDD and VSS
+     - partition, VDD and VSS
+     - block, worst rail
+     - at 1.25 times the power
+   * - functional
+     - 185.5 mW (``so_top2``)
+     - 1.77%, 1.83% (``so_top2``)
+     - 0.19%, 0.21% (``so_partition``)
+     - 2.04% (14.3 mV)
+     - 2.55% of 3%
+   * - scan shift
+     - 35.65 mW (own checks)
+     - 0.31%, 0.39% (own checks)
+     - 0.12%, 0.10% (own checks)
+     - 0.50%
+     - 0.62% of 3%
+
+Both workloads are static analyses at TT. The functional one is the
+testbench's sustained run and the shift one a pseudo-random fill shifted
+through every chain. The functional 185.5 mW is 265 mA at 0.70 V, about
+14.7 mA a VDD bump on average, and 5.94 W for 32 copies. The power and
+drop rest on the macros' typical-only models and on the budgets that the
+specification gives the macros for IR, so they are estimates. The sign-off
+counts each macro's Liberty power and its stated budget together, and
+``runs/macro_power.rst`` estimates that this raises the top's drop by 0.5
+to 0.6 points. We give the sign-off's figures, which lie on the safe side.
+
+.. image:: images/ir_hillock_srs_func.png
+   :width: 600
+
+The map is the top's functional drop of ``so_top2``. The worst points lie
+at table banks 3 and 5 in the spine.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - clock
+     - period
+     - waveform
+     - use
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 50% duty
+     - func and bist; the core and the four partitions
+   * - ``hclk``
+     - 2.222 ns (450 MHz)
+     - 50% duty, asynchronous to ``clk``
+     - func and bist; the AHB-Lite slave
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 5.0 ns (200 MHz)
+     - rise at 0, 1.25, 2.5 and 3.75 ns, high for 2.5 ns
+     - shift; one tester source for all four
+   * - ``test_mode``
+     - static
+     - \-
+     - 1 in shift, 0 in func and bist
+
+Nine clock-root muxes in the middle of the spine select between the
+functional and the shift clocks: one for each top shift group, one for the
+fabric and one for each partition. They are plain gates, so ``test_mode``
+must change only while ``clk``, ``hclk`` and the four shift clocks are all
+low. The shift clocks must keep their order and their quarter-period
+stagger, because the top's chains step from one shift group to the next
+through lockup latches that rely on it (see Scan).
+
+The port budgets below count from the mean clock arrival at the block's
+registers, so the chip's tree must bring each clock pin early by the
+insertion delay of its tree. We measured the routed top with the sign-off's
+parasitics (run ``clock-insertion``). Arrivals are in ps from the clock's
+rising edge at the pin, taken midway between early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 16 16
+
+   * - clock
+     - reaches
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 10,344 top flops, mean (earliest to latest)
+     - 460.9 (435.1 to 496.8)
+     - 339.1 (318.0 to 366.8)
+     - 271.0 (252.5 to 294.1)
+   * - ``clk``
+     - partition ``clk`` pins
+     - 246.7 to 250.4
+     - 181.5 to 185.6
+     - 144.6 to 149.1
+   * - ``clk``
+     - partition registers, mean (estimate)
+     - 435.4 to 439.1
+     - 323.8 to 327.9
+     - 261.1 to 265.6
+   * - ``hclk``
+     - 90 fabric flops
+     - 293.5
+     - 212.2
+     - 166.7
+   * - ``scan_clk0``
+     - top group 0
+     - 422.3
+     - 307.5
+     - 243.4
+   * - ``scan_clk1``
+     - top group 1
+     - 390.5
+     - 282.0
+     - 221.9
+   * - ``scan_clk2``
+     - top group 2
+     - 404.0
+     - 294.5
+     - 233.4
+   * - ``scan_clk3``
+     - top group 3 and the fabric
+     - 396.5
+     - 287.5
+     - 227.2
+   * - ``scan_clk<p>``
+     - registers of partition p (estimate)
+     - 427.5 to 433.8
+     - 315.3 to 320.3
+     - 252.7 to 257.0
+
+The registers at the ports lie within 35.8 ps of the mean at SS for
+``clk`` and within 1.8 ps for ``hclk`` (``so_top2``). Per-tree figures and
+the command are in ``runs/clock_insertion.rst``.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+a two-flop synchronizer of their own domain. Everything behind them resets
+synchronously, so their clocks must run while they are low. The four flops
+of the two synchronizers have an asynchronous reset, and they are the only
+flops of the block that are on no scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 18 30
+
+   * - reset
+     - alone, it
+     - hold it low for
+     - first access after it ends
+   * - ``rst_n``
+     - clears all core state and empties the calendars, drops every
+       descriptor and request in flight, forces ``ing_ready``,
+       ``deq_ready`` and the response outputs low at once, and returns the
+       registers to their reset values. AHB-Lite accesses are answered
+       ERROR. The fabric goes on.
+     - three rising edges of ``clk``, which carry it through the relay
+       registers into the partitions
+     - ``ing_ready`` and ``deq_ready`` rise at the 132nd rising edge of
+       ``clk``, counting as the first the edge that samples ``rst_n`` high.
+       An AHB-Lite access is answered ERROR, with no effect, until the
+       core's reset has crossed into ``hclk`` (three ``clk`` edges, then
+       two ``hclk`` edges). Later accesses are served, also during the
+       128-cycle table sweep.
+   * - ``hresetn``
+     - returns the slave to idle with ``hreadyout`` high. An access that
+       had reached the core may or may not take effect, and gets no
+       response. The core goes on without a stall.
+     - one rising edge of ``hclk``
+     - an access whose address phase comes in the first ``hclk`` cycle
+       after ``hresetn`` rises is taken and served in full
+
+The reset-to-ready count is checked exactly by the testbench (the
+``reset_core`` run in ``so_top2``), and the access in the first cycle after
+``hresetn`` by its ``reset_fabric`` run. The shortest reset lengths in the
+table follow from the RTL and were not run as such. A safe first access
+after ``rst_n`` is to read ``ID`` or ``STATUS`` until it answers OKAY.
+The interface note, section Resets, gives the full behaviour.
+
+Port budgets and port registers
+-------------------------------
+
+Every input delay and output delay counts from the mean arrival of its
+clock at the block's registers (see Clocks), with 35 ps of setup and 8 ps
+of hold uncertainty. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and
+each output loaded with 5 fF. The budget is what the chip's side of the
+path may take, minimum and maximum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 16 22
+
+   * - interface
+     - ports
+     - clock
+     - chip's side
+     - left inside the block
+   * - west
+     - ``ing_*`` inputs and outputs
+     - ``clk``
+     - 0 to 450 ps
+     - 626 ps
+   * - east
+     - ``deq_*`` inputs and outputs
+     - ``clk``
+     - 0 to 720 ps
+     - 356 ps
+   * - AHB-Lite
+     - ``h*`` inputs and outputs
+     - ``hclk``
+     - 0 to 1,111 ps
+     - 1,076 ps
+   * - scan, in shift
+     - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``scan_clk<k>``
+     - 0 to 1,111 ps
+     - 3,854 ps
+   * - ``rst_n``
+     - to the synchronizer and through gates to ``ing_ready``,
+       ``deq_ready`` and the response outputs
+     - none
+     - at most 1,111 ps from the pin, no hold
+     - \-
+   * - ``hresetn``
+     - to the synchronizer
+     - none
+     - at most 2,222 ps from the pin, no hold
+     - \-
+   * - ``scan_en``, ``scan_in``, in func and bist
+     - static
+     - none
+     - at most 1,111 ps from the pin, no hold
+     - \-
+
+``rst_n`` is the one input that reaches outputs through logic alone. A
+fall of ``rst_n`` arrives at ``deq_rsp_word0`` with 52.4 ps to spare at SS
+against the 1,111 ps bound less the 720 ps east budget (``so_top2``), so a
+copy's readies and responses fall within about 340 ps of its ``rst_n`` pin
+at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - ports
+     - register
+     - tree
+   * - ``ing_valid``, ``ing_desc0``, ``ing_desc1``
+     - the skid buffer (``u_ingress.skid_valid_q``, ``skid_desc_q``) and,
+       through the skid select, the ingress register (``in_valid``,
+       ``in_desc``)
+     - group 0
+   * - ``ing_ready``
+     - ``u_ingress.ready_q``, gated by ``rst_n`` after the flop
+     - group 0
+   * - ``ing_port_hold``, ``ing_port_hold_long``
+     - ``u_dispatch.ing_port_hold``, ``ing_port_hold_long``
+     - group 2
+   * - ``ing_long_limit``
+     - the ``LONG_LIMIT`` register, ``u_csr.long_limit``
+     - group 3
+   * - ``deq_req_valid``, ``deq_req_port0``, ``deq_req_port1``
+     - ``u_egress.request_valid_q``, ``request_port_q``
+     - group 3
+   * - ``deq_ready``
+     - the egress ready flop, gated by ``rst_n``
+     - group 3
+   * - ``deq_rsp_valid``, ``deq_rsp_empty``, ``deq_rsp_word0``,
+       ``deq_rsp_word1``
+     - the east output register (``u_egress.response_valid_q``,
+       ``response_empty_q``, ``g_response[l].word_q``), gated by ``rst_n``
+     - group 3
+   * - ``deq_nonempty``, ``deq_backlog``
+     - ``u_egress.deq_nonempty``, ``deq_backlog``
+     - group 3
+   * - ``hsel``, ``htrans[1]``, ``hready``
+     - the bridge's state register and the enable of its address clock
+       gate
+     - fabric
+   * - ``haddr``, ``hwrite``, ``hsize``, ``hwdata``
+     - ``u_bridge.addr``, ``write``, ``size`` and ``wdata``, each behind a
+       clock gate
+     - fabric
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``u_bridge.hrdata``, ``hreadyout``, ``hresp``
+     - fabric
+
+``htrans[0]`` and ``hwdata[31:28]`` are not read. Each input is buffered at
+its pin. Between an output register and its pin there are only buffers and,
+on the readies and responses, the ``rst_n`` gate.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all 24 macros at once, the eight table banks
+from the top's engine and each partition's four calendar RAMs from its
+own. It is started and read over AHB-Lite. A start is accepted only when
+the block is empty, so the chip must first stop sending descriptors and
+dequeue every calendar, until every east count is zero (all
+``deq_nonempty`` low) and no response is outstanding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - step
+     - access
+     - result
+   * - start
+     - write 1 to ``CTRL`` (0x004)
+     - both readies fall and the block waits 24 cycles to drain. OKAY
+       when the run starts, ERROR when it is refused (pipeline not empty,
+       a run or sweep busy, or the core in reset)
+   * - poll
+     - read ``STATUS`` (0x008)
+     - ``BIST_BUSY`` [0] is high until the run and its clearing end, then
+       ``BIST_DONE`` [1] is set
+   * - result
+     - read ``STATUS`` and ``BIST_RESULT`` (0x010)
+     - ``BIST_FAIL`` [2] is set if any macro failed. ``BIST_RESULT`` bits
+       [7:0] are table banks 0 to 7 and bit 8 + 4p + i the calendar RAM
+       of port 4p + i
+
+After the run the calendars are empty, the flow table is swept and both
+readies rise again. A run takes about 2,700 ``clk`` cycles (3.0 us) from
+the start to ``BIST_DONE``. On the routed netlist, polling ``STATUS``
+found ``BIST_DONE`` 2,726 core cycles after the start was answered, with
+``BIST_RESULT`` 0x000000 (own checks). Each register access takes about
+ten ``hclk`` cycles.
+
+Scan
+----
+
+Every flop but the four synchronizer flops is a scan flop. There are 40
+chains, eight at the top and eight in each partition, all shifted at once
+at 200 MHz. The longest has 1,304 flops, so a load takes 1,304 shift
+cycles (6.52 us). The chain description of the hand-off lists each chain's
+first and last flop, its shift clocks and enables, its polarity and its
+lockup latches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 32 14 12 14
+
+   * - chains
+     - level
+     - shift clocks, start to end
+     - flops
+     - latches
+     - ``scan_out`` timed on
+   * - 0, 1
+     - top
+     - ``scan_clk0``, then ``scan_clk1``
+     - 1,303, 1,304
+     - 1 each
+     - ``scan_clk1``
+   * - 2, 3
+     - top
+     - ``scan_clk1``
+     - 1,304 each
+     - 0
+     - ``scan_clk1``
+   * - 4, 5
+     - top
+     - ``scan_clk2``, then ``scan_clk1``
+     - 1,303, 1,304
+     - 1 each
+     - ``scan_clk1``
+   * - 6, 7
+     - top
+     - ``scan_clk3`` (fabric, then core), then ``scan_clk2``
+     - 1,304 each
+     - 2 each
+     - ``scan_clk2``
+   * - 8(p+1) to 8(p+1)+7
+     - partition p
+     - ``scan_clk<p>``
+     - 767 or 768
+     - 0
+     - ``scan_clk<p>``
+
+Chain lengths are from the routed layouts (route-t8, route-p3), and the
+scan shift simulation moved data through all 40 chains without a mismatch
+(own checks).
+
+Each ``scan_en[k]`` enables the scan flops and clock gates of top shift
+group k and of partition k. Six top chains pass through two groups, so all
+four enables must be high together while the chains shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 14 20
+
+   * - pin
+     - enables
+     - shift clock
+     - func and bist
+   * - ``scan_en[0]``
+     - ingress, quantizers, table banks 0 and 1; partition 0
+     - ``scan_clk0``
+     - held low
+   * - ``scan_en[1]``
+     - flow-table control, banks 2 to 4; partition 1
+     - ``scan_clk1``
+     - held low
+   * - ``scan_en[2]``
+     - dispatch, banks 5 and 6; partition 2
+     - ``scan_clk2``
+     - held low
+   * - ``scan_en[3]``
+     - egress, registers, BIST control, bank 7, the AHB-Lite bridge;
+       partition 3
+     - ``scan_clk3``
+     - held low
+
+In shift, ``scan_en[k]`` and the ``scan_in`` bits of chains 2k, 2k+1 and
+of partition k may change from the rising edge of ``scan_clk<k>`` as the
+registers see it (the pin's edge plus the tree's insertion in Clocks) and
+must arrive within 1,111 ps of it. ``scan_out`` is timed for a capture
+outside at the next rising edge of its clock in the table, with 1,111 ps
+left to the tester. The worst hold in shift is +5.3 ps at FF, from
+``scan_en[2]`` to an SE pin of table bank 6 (``so_top2``).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into
+``build/handoff/hillock_srs/`` and ``build/handoff/srs_partition/``, and a
+manifest with the size and hash of every file and the commit it was
+written from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - view
+     - corners, modes
+     - rests on
+   * - GDS
+     - \-
+     - the routed layout with the partitions' GDS merged. The table banks
+       and calendar RAMs are the kit's abstract macros, with no layout.
+   * - abstract (LEF)
+     - \-
+     - the outline, the signal pins, the M9 straps as ``VDD`` and ``VSS``
+       pins and M1 to M9 blocked over the outline
+   * - timing models (Liberty)
+     - SS, TT, FF
+     - flat timing of the routed level under its functional constraints,
+       without driving cells, and the macros' typical-only views
+   * - netlists
+     - \-
+     - the routed netlist, and one with the fill and tap cells and the
+       supply connections
+   * - parasitics (SPEF)
+     - SS, TT, FF
+     - the sign-off's extraction. ASAP7 has one set of rules, so the
+       three files are the same.
+   * - constraints (SDC)
+     - func, shift, bist
+     - the block's constraints of each mode
+   * - drop maps and data
+     - functional, shift
+     - the sign-off's functional drop and the own checks' shift drop, VDD
+       and VSS
+   * - chain description
+     - \-
+     - the stitched chains and their lockup latches
+
+The table banks (``fakeregfile_128x64``) and calendar RAMs
+(``fakeram_256x64``) have a typical timing view only, which the
+constraints derate by 10%. Every figure that passes through them, the
+paths to and from the macros, power and drop, is an estimate. The timing
+models' error against flat timing of the routed levels is given in
+``runs/handoff.rst``, and the flat timing of both levels in
+``runs/flat_timing.rst``.
+
+Open items and known limits
+---------------------------
+
+* The plan first had every chain start and end in one shift clock. The
+  top's group 1 holds about 430 flops more than its two chains' share, so
+  the chains were balanced across the groups instead (the specification,
+  section Test). Six top chains cross shift groups through eight lockup
+  latches. The tester must keep the shift clocks' order and stagger, and
+  the chip's test tools must model the latches.
+* The macros' views are typical only, so timing through the macros, power
+  and drop are estimates. The GDS has no layout for the macros.
+* Capture at speed on ``clk`` is not a signed-off mode. The shift mode leaves
+  ``scan_en`` free, so the D paths are timed on the shift clocks too, but
+  the functional ports are false paths there.
+* The drop analyses take the bumps as ideal sources. The package and the
+  chip's bump network are outside them.
+* The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal
+  to the cells' pins, with the partitions taken as their pins.
+* The sign-off's DRC ran on 168 of the top's 840 windows and on 36 of the
+  partition's 153, and did not judge 235,693 markers at the top in 16 rules
+  that the kit's stock blocks also break (``so_top2``, ``so_partition``).
+* Flat timing of the partition alone read -26.7 ps in bist at SS on one
+  endpoint that the partition's sign-off passes with +57 ps, and the cause
+  was not found (``runs/signoff_top.rst``). The flat timing of the whole
+  top passes.
+* Some margins are thin: +5.3 ps of hold in shift at FF (``so_top2``),
+  and +2.9 ps of setup and +6.0 ps of hold in flat timing across both
+  levels (own checks).
+* The block has no scan compression. 32 copies bring 1,280 chains of up
+  to 1,304 flops, and joining or compressing them is the chip's choice.
+* The partition registers' clock arrivals add the partition's own
+  insertion to its pin's arrival, an estimate.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - run
+     - what
+     - folder, commit
+   * - route-t8
+     - the routed top and its chain list
+     - ``build/hillock_srs``, 0b34a62
+   * - route-p3
+     - the routed partition and its timing views
+     - ``build/srs_partition``, 0b34a62
+   * - ``so_top2``
+     - sign-off of route-t8, SIGNOFF PASS
+     - ``build/so_top2``, e51e3d7
+   * - ``so_partition``
+     - sign-off of route-p3, SIGNOFF PASS
+     - ``build/so_partition``, e51e3d7
+   * - own checks
+     - shift drop, scan shift, netlist BIST and flat timing on route-t8
+       and route-p3
+     - ``build/checks``, 0b34a62
+   * - ``clock-insertion``
+     - clock insertion of route-t8 at SS, TT and FF
+     - ``build/h_integ/clock_insertion``, 2bc7f7f
