@@ -228,6 +228,10 @@ signoff-partition: gds-partition views-partition
 signoff-top: gds-top power-sources
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_TOP) --out build/so_top $(SIGNOFF_FLAGS)
 
+# HAND-OFF
+# The views of both levels for the chip, and their checks.
+include flow/handoff.mk
+
 # CI
 # flow/flow.mk may add its own checks to CI_TARGETS.
 CI_TARGETS += bench mutants coverage synth-partition synth-top equiv-partition early-partition early-top

@@ -1,0 +1,226 @@
+# HAND-OFF VIEWS
+# The views of both levels that the chip is built from, written from the
+# signed-off routed databases into build/handoff/<level>/, with the
+# parasitics and functional drop of the sign-off run of each level. Nothing
+# here is committed.
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SCRATCH ?= build/h_handoff
+HANDOFF_SIGNOFF_TOP ?= build/so_top
+HANDOFF_SIGNOFF_PARTITION ?= build/so_partition
+HANDOFF_THREADS := 4
+HANDOFF_LEVELS := srs_partition hillock_srs
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift bist
+HANDOFF_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+handoff_signoff = $(if $(filter hillock_srs,$(1)),$(HANDOFF_SIGNOFF_TOP),$(HANDOFF_SIGNOFF_PARTITION))
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+# $(call handoff_session,LEVEL,SCRIPT,LOG NAME,SETTINGS): one layout session
+# on the level's final database.
+define handoff_session
+	@mkdir -p $(HANDOFF_SCRATCH)/$(1)
+	@LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DIR=$(PARTITION_DIR) \
+	THREADS=$(HANDOFF_THREADS) $(4) $(PNR) -no_init -exit $(2) > $(HANDOFF_SCRATCH)/$(1)/$(3).log 2>&1 \
+	|| { tail -20 $(HANDOFF_SCRATCH)/$(1)/$(3).log; exit 1; }
+endef
+
+# VIEWS OF ONE LEVEL
+# $(1) level. Each view is a target of its own, so that the hand-off can
+# list the ones that could not be written.
+define handoff_level
+$(1)_OUT := $(HANDOFF_DIR)/$(1)
+$(1)_SIGNOFF = $(call handoff_signoff,$(1))
+$(1)_VIEWS := gds lef models netlists spef sdc ir chains
+
+.PHONY: handoff-$(1)-source $$(addprefix handoff-$(1)-,$$($(1)_VIEWS))
+
+# The sign-off run must have passed on these very files.
+handoff-$(1)-source:
+	@python3 scripts/handoff_source.py --run $$($(1)_SIGNOFF) --level $(1) build/$(1)/final.def \
+	  build/$(1)/final.gds $$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc)
+
+handoff-$(1)-gds:
+	@mkdir -p $$($(1)_OUT)
+	cp build/$(1)/final.gds $$($(1)_OUT)/$(1).gds
+
+handoff-$(1)-lef:
+	@mkdir -p $$($(1)_OUT)
+	$$(call handoff_session,$(1),scripts/handoff_abstract.tcl,abstract,OUT=$$($(1)_OUT)/$(1).lef)
+	@grep -h "^supply pin\|^closed layers" $(HANDOFF_SCRATCH)/$(1)/abstract.log
+
+handoff-$(1)-models: handoff-$(1)-source $(HANDOFF_SCRATCH)/$(1)/$(1)_model.sdc
+	@mkdir -p $$($(1)_OUT)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $$(MAKE) --no-print-directory handoff-model LEVEL=$(1) CORNER=$$$$corner || exit 1; \
+	done
+
+handoff-$(1)-netlists:
+	@mkdir -p $$($(1)_OUT)
+	$$(call handoff_session,$(1),scripts/handoff_netlist.tcl,netlist,OUT_DIR=$$($(1)_OUT))
+	@cmp -s $$($(1)_OUT)/$(1).v build/$(1)/final.v \
+	  && echo "$(1).v: the same as the flow's final netlist" \
+	  || echo "$(1).v: differs from the flow's final netlist"
+
+handoff-$(1)-spef: handoff-$(1)-source
+	@mkdir -p $$($(1)_OUT)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $$($(1)_SIGNOFF)/parasitics/$$$$(echo $$$$corner | tr a-z A-Z).spef $$($(1)_OUT)/$(1)_$$$$corner.spef \
+	  || exit 1; \
+	done
+
+handoff-$(1)-sdc: handoff-$(1)-source
+	@mkdir -p $$($(1)_OUT)
+	@for mode in $(HANDOFF_MODES); do \
+	  python3 scripts/handoff_sdc.py constraints/$(1)_$$$$mode.sdc $$($(1)_OUT)/$(1)_$$$$mode.sdc || exit 1; \
+	done
+
+# Both workloads: the functional drop of the sign-off run and the shift
+# drop of the own checks, pictures and data.
+handoff-$(1)-ir: handoff-$(1)-source $(CHECKS_DIR)/$(1)/shift_ir/ir_VDD.csv
+	@mkdir -p $$($(1)_OUT)/ir
+	@for net in VDD VSS; do \
+	  cp $$($(1)_SIGNOFF)/ir/$$$$net.voltage.csv $$($(1)_OUT)/ir/$(1)_func_$$$$net.csv && \
+	  cp $(CHECKS_DIR)/$(1)/shift_ir/ir_$$$$net.csv $$($(1)_OUT)/ir/$(1)_shift_$$$$net.csv || exit 1; \
+	done
+	@$$(call ir_map,build/$(1)/final.def,$$(HANDOFF_BLOCKS_$(1)),$$($(1)_OUT)/ir/$(1)_func_NET.csv,\
+	  $$(HANDOFF_IR_LIMIT_$(1)),$$(HANDOFF_IR_PIXEL_$(1)),$(1) functional: drop of 0.70 V,\
+	  sign-off run $$(notdir $$($(1)_SIGNOFF)),$(1)_func)
+	@$$(call ir_map,build/$(1)/final.def,$$(HANDOFF_BLOCKS_$(1)),$$($(1)_OUT)/ir/$(1)_shift_NET.csv,\
+	  $$(HANDOFF_IR_LIMIT_$(1)),$$(HANDOFF_IR_PIXEL_$(1)),$(1) scan shift: drop of 0.70 V,\
+	  shift-ir on the routed $(1),$(1)_shift)
+
+handoff-$(1)-ir: IR_MAP_DIR = $$($(1)_OUT)/ir
+
+handoff-$(1)-chains:
+	@mkdir -p $$($(1)_OUT)
+	$$(call handoff_session,$(1),scripts/handoff_chains.tcl,chains,\
+	  OUT_DIR=$$($(1)_OUT) PARTITION_CHAINS=$(HANDOFF_DIR)/srs_partition/scan_chains.tsv)
+	@tail -1 $(HANDOFF_SCRATCH)/$(1)/chains.log
+
+$(HANDOFF_SCRATCH)/$(1)/$(1)_model.sdc: $$(wildcard constraints/$(1)_*.sdc) scripts/handoff_sdc.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_sdc.py --no-driving-cells constraints/$(1)_func.sdc $$@
+endef
+
+# One timing model: make handoff-model LEVEL=hillock_srs CORNER=ss
+.PHONY: handoff-model
+handoff-model:
+	$(call handoff_session,$(LEVEL),scripts/handoff_model.tcl,model_$(CORNER),\
+	  CORNER=$(call upper,$(CORNER)) MODEL_SDC=$(HANDOFF_SCRATCH)/$(LEVEL)/$(LEVEL)_model.sdc \
+	  OUT=$(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_$(CORNER).lib $(call handoff_flat,$(call upper,$(CORNER))))
+	@echo "$(LEVEL)_$(CORNER).lib: written"
+
+# Flat timing inputs at one corner: netlists and the sign-off's SPEF.
+handoff_flat = PARTITION_NETLIST=$(PARTITION_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
+  PARTITION_SPEF=$(HANDOFF_SIGNOFF_PARTITION)/parasitics/$(1).spef \
+  TOP_SPEF=$(HANDOFF_SIGNOFF_TOP)/parasitics/$(1).spef
+
+HANDOFF_BLOCKS_srs_partition := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+HANDOFF_BLOCKS_hillock_srs := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_DIR)/srs_partition.lef
+HANDOFF_IR_LIMIT_srs_partition := 0.3
+HANDOFF_IR_LIMIT_hillock_srs := 2.1
+HANDOFF_IR_PIXEL_srs_partition := 0.5
+HANDOFF_IR_PIXEL_hillock_srs := 1.0
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The top's chains go through the partition's, so the partition's come first.
+handoff-hillock_srs-chains: handoff-srs_partition-chains
+
+# The shift drop comes from the own checks; a checkout that has not run them
+# runs them here.
+$(CHECKS_DIR)/srs_partition/shift_ir/ir_VDD.csv:
+	$(MAKE) --no-print-directory shift-ir-partition
+$(CHECKS_DIR)/hillock_srs/shift_ir/ir_VDD.csv:
+	$(MAKE) --no-print-directory shift-ir-top
+
+# HAND-OFF
+# Every view of both levels, even after one has failed; the manifest lists
+# every file with its hash and the commit, and names the views that failed.
+# The folder is emptied first, so that no view of an earlier run stays.
+HANDOFF_VIEW_TARGETS := $(foreach level,$(HANDOFF_LEVELS),\
+  $(foreach view,$($(level)_VIEWS),handoff-$(level)-$(view)))
+.PHONY: handoff handoff-check handoff-check-fail
+handoff:
+	@rm -rf $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS) manifest.tsv)
+	@start=$$(date +%s); failed=""; \
+	for target in $(HANDOFF_VIEW_TARGETS); do \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    echo "hand-off view $${target#handoff-}: written, $$(( $$(date +%s) - begin )) s"; \
+	  else \
+	    failed="$$failed $${target#handoff-}"; echo "hand-off view $${target#handoff-}: FAILED"; \
+	  fi; \
+	done; \
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --failed "$$failed"; \
+	echo "hand-off: $$(( $$(date +%s) - start )) s, views not written:$${failed:- none}"; \
+	test -z "$$failed"
+
+# CHECKS
+# Each prints one PASS or FAIL line with its figure and fails on FAIL.
+# MODEL_CHECK_EXTRA_SDC is read after the constraints on the model's side
+# only.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_SCRATCH)/checks
+HANDOFF_MODEL_TOLERANCE_PS := 3.0
+HANDOFF_CHECKS := handoff-model-check handoff-lef-check
+.PHONY: $(HANDOFF_CHECKS) handoff-model-check-bad handoff-lef-check-bad
+
+handoff-check:
+	@passed=0; failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "hand-off check $$check: FAILED"; \
+	  fi; \
+	done; \
+	echo "hand-off checks: $$passed of $$((passed + failed)) targets passed"; \
+	test $$failed -eq 0
+
+handoff-model-check: handoff-model-check-hillock_srs handoff-model-check-srs_partition
+handoff-lef-check: handoff-lef-check-hillock_srs handoff-lef-check-srs_partition
+
+# The model of each level at SS and FF against flat timing of the routed
+# level, port by port.
+handoff-model-check-%:
+	$(call layout_check,scripts/handoff_model_check.tcl,$(HANDOFF_CHECK_DIR)/$*/model,model against flat timing,\
+	  LEVEL=$* THREADS=$(HANDOFF_THREADS) TOLERANCE_PS=$(HANDOFF_MODEL_TOLERANCE_PS) \
+	  MODEL_SDC=$(HANDOFF_SCRATCH)/$*/$*_model.sdc MODEL_LIB=$(HANDOFF_DIR)/$*/$*_corner.lib \
+	  EXTRA_MODEL_SDC=$(MODEL_CHECK_EXTRA_SDC) $(call handoff_flat,CORNER))
+
+# The abstract of each level against its GDS: outline, pin names, layers and
+# shapes.
+handoff-lef-check-%:
+	@mkdir -p $(HANDOFF_CHECK_DIR)/$*
+	@$(PYTHON_EXE) scripts/handoff_lef_check.py --lef $(or $(HANDOFF_LEF),$(HANDOFF_DIR)/$*/$*.lef) \
+	  --gds $(HANDOFF_DIR)/$*/$*.gds --cell $* --layer-map $(HANDOFF_LAYER_MAP) \
+	  --report $(HANDOFF_CHECK_DIR)/$*/lef_check.txt
+
+# BAD INPUTS
+# The model timed without the constraints' 5% derates, which it needs from
+# the user, and a partition abstract with one pin moved by half a micron.
+handoff-model-check-bad:
+	@$(MAKE) --no-print-directory handoff-model-check-hillock_srs HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)/bad \
+	  MODEL_CHECK_EXTRA_SDC=tests/cases/handoff_no_derates.sdc
+
+handoff-lef-check-bad:
+	@mkdir -p $(HANDOFF_CHECK_DIR)/bad
+	@awk '/^  PIN hsel$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 0.5; $$4 += 0.5; pin = 0} 1' \
+	  $(HANDOFF_DIR)/hillock_srs/hillock_srs.lef > $(HANDOFF_CHECK_DIR)/bad/hillock_srs_moved_pin.lef
+	@$(MAKE) --no-print-directory handoff-lef-check-hillock_srs HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)/bad \
+	  HANDOFF_LEF=$(HANDOFF_CHECK_DIR)/bad/hillock_srs_moved_pin.lef
+
+# Passes when every check has failed on its bad input.
+handoff-check-fail:
+	@caught=0; missed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check-bad; then \
+	    missed=$$((missed + 1)); echo "hand-off check $$check: PASSED on its bad input"; \
+	  else \
+	    caught=$$((caught + 1)); \
+	  fi; \
+	done; \
+	echo "hand-off checks on bad inputs: $$caught of $$((caught + missed)) failed"; \
+	test $$missed -eq 0

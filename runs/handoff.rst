@@ -1,0 +1,255 @@
+Hand-off views
+==============
+
+``make handoff`` writes the views that the chip is built from into
+``build/handoff/<level>/`` for both levels, and ``make handoff-check``
+checks the timing models and the abstracts. Nothing of it is committed.
+Each view is written from the level's signed-off routed database
+(``build/<level>/final.odb`` and its DEF, netlist and GDS) and from the
+sign-off run of the level, which ``HANDOFF_SIGNOFF_TOP`` (default
+``build/so_top``) and ``HANDOFF_SIGNOFF_PARTITION`` (default
+``build/so_partition``) name.
+
+Before a view takes anything from a sign-off run, the run's report must
+show a passing verdict for that level and the same hashes as the current
+``final.def``, ``final.gds`` and mode SDCs. A run that fails this is not
+used, and the views that need it are listed as not written.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - view
+     - files
+     - written by
+   * - GDS
+     - ``<level>.gds``
+     - a copy of ``final.gds``, as merged for the sign-off
+   * - abstract
+     - ``<level>.lef``
+     - ``scripts/handoff_abstract.tcl``: ``write_abstract_lef
+       -bloat_occupied_layers`` on the final database
+   * - timing models
+     - ``<level>_{ss,tt,ff}.lib``
+     - ``scripts/handoff_model.tcl``, one corner a session
+   * - netlists
+     - ``<level>.v``, ``<level>_physical.v``
+     - ``scripts/handoff_netlist.tcl``: without and with the fill and tap
+       cells; the second one carries the supply connections
+   * - parasitics
+     - ``<level>_{ss,tt,ff}.spef``
+     - copies of the sign-off run's extraction
+   * - constraints
+     - ``<level>_{func,shift,bist}.sdc``
+     - ``scripts/handoff_sdc.py``: the committed mode SDC with the level's
+       common file (and, for BIST, the functional file) inlined
+   * - drop maps and data
+     - ``ir/<level>_{func,shift}.png`` and ``_{VDD,VSS}.csv``
+     - the sign-off run's functional drop and the own checks' shift drop,
+       drawn by ``scripts/ir_map.py`` on the level's limit
+   * - chain description
+     - ``scan_chains.tsv``, ``scan_lockups.tsv``
+     - ``scripts/handoff_chains.tcl``, traced on the final database
+   * - manifest
+     - ``build/handoff/manifest.tsv``
+     - ``scripts/handoff_manifest.py``: every file with its size and
+       sha256, the commit (``dirty`` when the tree has changes) and the
+       views that were not written
+
+The SDCs keep their ``source`` of the sign-off command's SDC procedures
+(``at_mean_arrival``), which are installed with that command and are not
+part of the project. The sign-off's report hashes the mode SDCs but not the common
+files, so the inlined common part is vouched for by the commit alone.
+
+Decisions
+---------
+
+* The top's models are written from flat timing: both netlists, the top's
+  SPEF and the partition's SPEF read under each partition's instance name,
+  as the flat timing check reads them. The partitions' own Liberty views
+  would add their error to the top's model, and the model is then
+  compared with exactly the timing it was written from. The calendar RAMs
+  take the 10% derate that the partition's constraints give.
+* Both levels' models are written from the functional SDC with the
+  ``set_driving_cell`` lines dropped, which would otherwise count the
+  clock port's driver into every arc. The netlists have no supply ports,
+  so the session gives the design ``VDD`` and ``VSS`` ports, and the model
+  carries their ``pg_pin`` groups and voltages.
+* The models carry no derate. They must be timed with the constraints'
+  5% early and late derates, as the top's sign-off times the partition's
+  view. Without them the top's model reads up to 52 ps optimistic (see
+  Bad inputs).
+* The top's abstract closes M1 to M9 and the threshold-voltage layers over
+  the whole outline, since each of them holds shapes somewhere in the
+  block (the M8 and M9 mesh covers it all). The chip can route nothing
+  across a copy of the top. The partition's closes M1 to M6. Its abstract
+  came out byte-identical to the flow's ``srs_partition.lef``.
+* The top has no supply ports of its own, since the bumps feed its M8 and
+  M9 mesh from above. Its abstract takes the 26 M9 straps of each supply
+  as the ``VDD`` and ``VSS`` pins. Left alone, the abstract writer listed
+  every shape of the grid, rails and vias included (6.3 MB).
+* The partition's models are written from the sign-off's extraction, not
+  the flow's, so their figures differ slightly from the views that the top
+  was built and signed off with.
+* Timing repair took some scan paths through inverters, so the chain
+  trace follows buffers, hold cells and inverters, and each chain's
+  polarity (scan_out against scan_in) is given. Every SDFH flop shifts
+  out on QN.
+
+Model against flat timing
+-------------------------
+
+``handoff-model-check`` times each level twice at SS and FF: flat, as
+above, and as one instance of its own model in a wrapper with the level's
+ports. Both read the same model SDC, and the clocks are propagated after
+it, so port delays count from the clock ports on both sides (the model has
+no registers to take a mean arrival from). For each port we take the worst
+setup and hold slack of its paths: port to port first, then, with those
+paths cut, port to register for inputs and register to port for outputs.
+The error is the model's slack less the flat slack, so a positive error is
+an optimistic model. It fails on a path that flat timing has and the model
+lacks, on a session that does not finish, and on any error above 3 ps.
+
+The tolerance of 3 ps is under half the top's smallest hold slack at
+sign-off (+5.3 ps at FF) and well under the 8 ps hold uncertainty of the
+block's constraints. The model's own error comes from looking its
+tables up between their slew and load points, which stays near 1 ps. A
+wrong arc (a lost derate, clock path or corner) shows in tens of ps.
+
+Run ``build/h_handoff/checks`` at commit ``2bc7f7f`` (dirty, the hand-off
+scripts not yet committed), with ``so_top2`` and ``so_partition``:
+
+.. code-block:: text
+
+   model against flat timing PASS: hillock_srs, worst +0.09 ps (hrdata[21] setup register FF), tolerance 3.0 ps, 10 s
+   model against flat timing PASS: srs_partition, worst +0.24 ps (cal_write[0] setup register SS), tolerance 3.0 ps, 3 s
+
+.. list-table:: Error of the models in ps (model slack less flat slack)
+   :header-rows: 1
+
+   * - level
+     - corner
+     - paths
+     - port to register, setup and hold
+     - register to port, setup
+     - register to port, hold
+     - port to port, setup
+     - largest magnitude
+   * - hillock_srs
+     - SS
+     - 1,202
+     - -0.01 to +0.01
+     - -1.03 to -0.28
+     - -0.67 to 0.00
+     - -0.64 to -0.22
+     - 1.03
+   * - hillock_srs
+     - FF
+     - 1,202
+     - -0.01 to +0.01
+     - -0.68 to +0.09
+     - -0.39 to 0.00
+     - -0.44 to -0.12
+     - 0.68
+   * - srs_partition
+     - SS
+     - 654
+     - -0.01 to +0.01
+     - -0.74 to +0.24
+     - -0.35 to -0.13
+     - none
+     - 0.74
+   * - srs_partition
+     - FF
+     - 654
+     - -0.01 to +0.01
+     - -0.39 to +0.08
+     - -0.16 to -0.02
+     - none
+     - 0.39
+
+The median magnitude is 0.10 ps at SS and 0.04 ps at FF for the top, and
+95% of its paths are within 0.79 ps. Port-to-port paths are the top's
+``rst_n`` through the output registers' clears (134 outputs), which have
+no hold check since ``rst_n`` has none. No path was in the model alone.
+The TT models are not compared.
+
+With the constraints of commit ``baed7c7``, in which ``scan_out`` is timed
+in the functional mode, the top's SS and FF models written into
+``build/h_handoff/newsdc`` (commit ``91bd51c``, dirty) gave 1,282 paths and
+the same figures: SS from -1.06 to +0.01 ps, FF from -0.68 to +0.09 ps.
+That set is not a hand-off, since ``so_top2`` was run on the earlier
+constraints.
+
+Abstract against GDS
+--------------------
+
+``handoff-lef-check`` reads both views with the layout viewer's Python
+module and the kit's layer map. The GDS's die area must equal the
+abstract's outline at its origin. Every pin of the GDS (a shape on a pin
+layer carrying the net's name) must be a pin of the abstract and the
+reverse, each abstract pin shape must lie on the GDS's pin shapes of the
+same name and layer, and those must lie on the abstract's. Each signal
+pin must have its label on one of its shapes. The top's GDS marks no
+supply pins, so its ``VDD`` and ``VSS`` straps are checked against drawn
+M9 instead. A line of a pin that the check does not read fails it.
+
+.. code-block:: text
+
+   abstract against GDS PASS: hillock_srs, 611 pins, 661 shapes on M4 M6 M7 M9, outline 347.49 x 232.74 um, VDD VSS against drawn metal
+   abstract against GDS PASS: srs_partition, 331 pins, 425 shapes on M5 M6, outline 167.454 x 85.05 um
+
+Bad inputs
+----------
+
+``make handoff-check-fail`` runs each check on a bad input and passes when
+both fail. Both ran in ``build/h_handoff/checks/bad``; the model check on
+the models of ``build/h_handoff/newsdc``, at commit ``91bd51c`` (dirty).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - model against flat timing
+     - the model timed without the 5% derates
+       (``tests/cases/handoff_no_derates.sdc``, model side only)
+     - FAIL: 734 of 1,282 paths optimistic by more than 3 ps at each
+       corner, up to +52.4 ps at SS and +29.3 ps at FF (654 paths, up to
+       +39.6 ps, on the models of commit ``2bc7f7f``)
+   * - abstract against GDS
+     - the top's abstract with pin ``hsel`` moved 0.5 um along its edge
+     - FAIL: the pin's LEF shape off its GDS pin, and the GDS pin shape
+       missing from the LEF
+
+A sign-off run that failed (``build/so_top``) left the top's models,
+parasitics, constraints and drop maps unwritten and listed in the
+manifest, and a pin line with a misspelt keyword stopped the abstract
+check.
+
+Sizes and times
+---------------
+
+The complete set at commit ``2bc7f7f`` held 42 files, 921 MB, most of it
+the GDS (161 MB for the top, 59 MB for the partition) and the SPEF (118 MB
+and 62 MB a corner). The models are 1.8 to 1.9 MB for the top and 0.8 to
+0.9 MB for the partition, the abstracts 98 kB and 54 kB. The whole
+``make handoff`` took 84 s, of which 56 s were the top's three models
+(1.5 GB each, four threads), and ``make handoff-check`` 18 s.
+
+Open
+----
+
+* At commit ``baed7c7`` the top's functional and shift SDCs differ from
+  those of ``so_top2``, so ``make handoff`` writes the top's models,
+  parasitics, constraints and drop maps only after the top is signed off
+  on them again.
+* Both sides of the model check use the router's timer. How the models
+  read in the sign-off's timer is not checked here.
+* The routed chain description agrees with the placed one that the scan
+  shift simulation used (chain, ports, length, latches, first and last
+  flop), but was not simulated itself.
