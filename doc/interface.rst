@@ -224,6 +224,15 @@ bank queue until a decrement lowers it. With ``IQ_DEPTH`` = 12 credits and
 16 x (11 + 12 + 1) = 384 descriptors (rank FIFO, input queue and write
 stage of every port).
 
+Table banks. Decrements and enqueues meet in the table bank of their entry
+(hash bits [2:0]), which serves one of them a cycle, each kind in arrival
+order. While the bank holds ``DEC_THRESHOLD`` or more decrements it serves
+only decrements. Below that, when both kinds wait, it serves them in turn,
+starting with an enqueue after a core reset. Only such cycles pass the
+turn. A cycle at the threshold, or one in which only one kind waits,
+leaves the turn where it was. An enqueue finds its entry's count lowered
+by every decrement of the entry that the bank served before it.
+
 East counts. For each port the block keeps a signed count. It rises by
 one for each calendar write of the port, a few cycles after the write,
 falls by one for each taken request for the port, one cycle after
@@ -351,6 +360,13 @@ request that the reset dropped. The registers return to their reset
 values. An AHB
 access during the core reset, or one that was being served when it came,
 is answered ERROR. The fabric side goes on.
+
+An access cut by the core reset may already have been served by the core,
+and a write then shows in its register until the reset clears it. If it
+had not been served, its ERROR response leaves ``hrdata`` as it was. This
+holds for a reset that keeps ``rst_n`` low for an ``hclk`` period or
+longer. A shorter one can pass between two ``hclk`` edges unseen by the
+slave, and ``hrdata`` then follows no rule.
 
 Fabric reset (``hresetn``) alone. The slave returns to idle with
 ``hreadyout`` high. An access that had reached the core before the reset
