@@ -25,12 +25,12 @@ TOP_SPEF ?= $(if $(filter final,$(TOP_STAGE)),$(TOP_DIR)/final.spef)
 RAM_MODEL ?= macros/fakeram_256x64.v
 REGFILE_MODEL ?= macros/fakeregfile_128x64.v
 
-.PHONY: own-checks own-checks-fail flat-timing shift-ir area-shares scan-sim xcheck bist-netlist \
+.PHONY: own-checks own-checks-fail flat-timing view-error shift-ir area-shares scan-sim xcheck bist-netlist \
   flat-timing-partition shift-ir-partition shift-ir-top area-shares-partition area-shares-top \
   scan-sim-partition scan-sim-top xcheck-rtl xcheck-netlist bist-netlist-partition bist-netlist-top
 
 # Every check runs even after one has failed, and the last line counts them.
-OWN_CHECKS := flat-timing shift-ir area-shares scan-sim xcheck bist-netlist
+OWN_CHECKS := flat-timing view-error shift-ir area-shares scan-sim xcheck bist-netlist
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -61,9 +61,13 @@ endef
 # FLAT TIMING
 # Both levels' netlists and SPEF, the partitions under their instance names,
 # in every mode at SS and FF. FLAT_EXTRA_SDC adds constraints after the
-# mode's.
+# mode's. A SPEF path may hold the word CORNER (SS or FF), for sign-off's
+# extraction of each corner. FLAT_TIMER_SETTINGS holds the placer's timer
+# settings that match sign-off's timer.
+FLAT_TIMER_SETTINGS ?= tools/own_checks/timer.tcl
 FLAT_SETTINGS = PARTITION_NETLIST=$(PARTITION_NETLIST) PARTITION_SPEF=$(PARTITION_SPEF) \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) EXTRA_SDC=$(FLAT_EXTRA_SDC)
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) EXTRA_SDC=$(FLAT_EXTRA_SDC) \
+  TIMER_SETTINGS=$(FLAT_TIMER_SETTINGS)
 
 flat-timing:
 	$(call layout_check,scripts/flat_timing.tcl,$(CHECKS_DIR)/hillock_srs/flat_timing,flat timing,\
@@ -72,6 +76,20 @@ flat-timing:
 flat-timing-partition:
 	$(call layout_check,scripts/flat_timing.tcl,$(CHECKS_DIR)/srs_partition/flat_timing,flat timing,\
 	  LEVEL=srs_partition $(FLAT_SETTINGS))
+
+# PARTITION VIEW ERROR
+# The top timed with the partitions' views against the top timed flat, pin
+# by pin at the partitions' ports, in the functional mode at SS and FF. A
+# view that reads more slack than the flat netlist by more than
+# VIEW_TOLERANCE_PS fails. VIEW_SS and VIEW_FF replace a corner's view.
+VIEW_TOLERANCE_PS := 5
+.PHONY: view-error view-error-partition
+view-error: view-error-partition
+
+view-error-partition:
+	$(call layout_check,scripts/view_error.tcl,$(CHECKS_DIR)/srs_partition/view_error,view error,\
+	  $(FLAT_SETTINGS) PARTITION_DIR=$(PARTITION_DIR) TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
+	  $(if $(VIEW_SS),VIEW_SS=$(VIEW_SS)) $(if $(VIEW_FF),VIEW_FF=$(VIEW_FF)))
 
 # STATIC IR OF THE SHIFT WORKLOAD
 # The scan shift simulation's dump gives each net its activity. The top's
@@ -194,9 +212,17 @@ bist-netlist-top: $(CELL_MODELS)
 BAD_DIR := $(CHECKS_DIR)/bad
 bad_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_DIR=$(BAD_DIR)
 
-.PHONY: flat-timing-bad shift-ir-bad area-shares-bad scan-sim-bad xcheck-bad bist-netlist-bad
+.PHONY: flat-timing-bad flat-timing-partition-bad view-error-bad shift-ir-bad area-shares-bad \
+  scan-sim-bad xcheck-bad bist-netlist-bad
 flat-timing-bad:
 	@$(bad_make) flat-timing FLAT_EXTRA_SDC=tests/cases/flat_timing_margins.sdc
+
+flat-timing-partition-bad:
+	@$(bad_make) flat-timing-partition FLAT_EXTRA_SDC=tests/cases/flat_timing_margins.sdc
+
+# The typical view stands in for the slow one, as a view of the wrong corner.
+view-error-bad:
+	@$(bad_make) view-error-partition VIEW_SS=$(PARTITION_DIR)/srs_partition_tt.lib
 
 shift-ir-bad: scan-sim-partition
 	@mkdir -p $(BAD_DIR)/srs_partition/scan

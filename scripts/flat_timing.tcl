@@ -18,6 +18,7 @@ set partition_spef [setting PARTITION_SPEF]
 set top_netlist [setting TOP_NETLIST]
 set top_spef [setting TOP_SPEF]
 set extra_sdc [setting EXTRA_SDC]
+set timer_settings [setting TIMER_SETTINGS]
 set session_limit [setting SESSION_LIMIT 1800]
 set stage [expr {$level eq "srs_partition" || $top_spef ne "" ? "routed" : "placed top, ideal at the top"}]
 
@@ -29,6 +30,12 @@ proc missing {paths} {
     }
   }
   return $found
+}
+
+# A SPEF path may hold the word CORNER, for a set of files with one
+# extraction a corner.
+proc at_corner {path corner} {
+  return [string map [list CORNER $corner] $path]
 }
 
 # Slack in ps; 1e30 stands for no path.
@@ -50,17 +57,22 @@ proc verdict {line} {
 # corner a session as sign-off does, and judges the sessions' results.
 if {![info exists ::env(MODE)]} {
   set start [clock seconds]
-  set inputs [list $partition_netlist $partition_spef]
+  set inputs [list $partition_netlist $timer_settings]
+  foreach corner $corners {
+    lappend inputs [at_corner $partition_spef $corner]
+  }
   if {$level eq "hillock_srs"} {
     lappend inputs $top_netlist
     if {$top_spef ne ""} {
-      lappend inputs $top_spef
+      foreach corner $corners {
+        lappend inputs [at_corner $top_spef $corner]
+      }
     }
   }
   if {$extra_sdc ne ""} {
     lappend inputs $extra_sdc
   }
-  set absent [missing $inputs]
+  set absent [missing [lsort -unique $inputs]]
   if {$absent ne {}} {
     verdict "flat timing FAIL: $level, missing [join $absent {, }]"
   }
@@ -168,6 +180,11 @@ foreach macro {fakeram_256x64 fakeregfile_128x64} {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 
+# TIMER
+# The placer's own settings that make its timer read as sign-off's, kept with
+# the other tool files.
+source $timer_settings
+
 # NETLISTS
 # The partitions stay modules of their own, so that each reads the SPEF of
 # its own layout under its instance name.
@@ -182,6 +199,8 @@ if {$level eq "hillock_srs"} {
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+set partition_spef [at_corner $partition_spef $corner]
+set top_spef [at_corner $top_spef $corner]
 if {$level eq "hillock_srs"} {
   if {$top_spef ne ""} {
     read_spef $top_spef
@@ -222,9 +241,25 @@ if {$level eq "hillock_srs" && $top_spef eq ""} {
 }
 
 # CONSTRAINTS
+# The top's port budgets count from the mean clock arrival at its own
+# registers, as in its sign-off, where each partition is a timing view. The
+# partitions' clock roots are cut while the constraints are read, so that
+# their registers stay out of that mean.
 set ::clock_tree_built [expr {$stage eq "routed"}]
+set partition_clocks {}
+if {$level eq "hillock_srs"} {
+  foreach partition $partitions {
+    set root [get_pins -of_objects [get_nets [get_full_name $partition]/clk]]
+    if {[llength $root] == 0} {
+      error "no clock root in [get_full_name $partition]"
+    }
+    lappend partition_clocks {*}$root
+  }
+  set_disable_timing $partition_clocks
+}
 read_sdc constraints/${level}_$mode.sdc
 if {$level eq "hillock_srs"} {
+  unset_disable_timing $partition_clocks
   # The partitions' own constraints that the top's leave out: the calendar
   # RAMs have a typical view only and take a 10% derate, and in BIST their
   # wrappers' select is held by each partition's March engine.
