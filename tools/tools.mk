@@ -10,6 +10,8 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 # The layout scripts take OpenROAD's command line and set their own threads.
 PNR := laypnr
 OPENROAD := openroad
+# The router's own commands and options, for the layout scripts.
+PNR_HOOKS := tools/layout_hooks.tcl
 
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS,TIMESCALE)
