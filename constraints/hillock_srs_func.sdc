@@ -40,10 +40,10 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # SCAN PORTS
 # The chains shift only in shift mode, where these ports get their budgets.
-# Here scan_out repeats a functional flop and nothing outside reads it, so it
-# is timed within the core period with no delay outside, and needs no
+# Here scan_out repeats a functional flop and nothing outside reads it. It
+# is timed against clk with a tenth of the period outside, and needs no
 # exception.
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 111 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # scan_in reaches only SI pins, unused while scan_en is low. Chains of
 # group 3 start in the fabric tree, so the inputs are bounded like the
