@@ -40,7 +40,7 @@ puts $line
 set file [open $report a]
 puts $file $line
 close $file
-tee -file $report -append {check_wiring}
+tee -file $report -append {check_routed_wires}
 tee -file $report -append {report_design_area}
 report_cell_shares $report
 

@@ -5,6 +5,14 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $level
 read_flow_constraints
 
+# NOISE CURES
+# Without this the router's repairs sharpen the edges of every net that runs
+# into or over the partitions and banks, against crosstalk that no limit or
+# sign-off check asks about. That took 13,438 buffers and 8,212 resized
+# cells on the global routes, and 8,605 buffers in timing-driven placement
+# where 5,121 serve. The database keeps the setting for every later step.
+quiet_crosstalk_repairs
+
 # OUTLINE
 # The partitions fill the four corners, with at most 10 um between the two
 # of each row, and the spine between them holds the top's cells and the

@@ -45,7 +45,7 @@ define layout_step
 	@echo "layout $(1): $(notdir $(2))"
 	@start=$$(date +%s); \
 	LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_SDC=constraints/$(1)_func.sdc SYNTH_NETLIST=build/$(1)/synth.v \
+	FLOW_SDC=constraints/$(1)_func.sdc SYNTH_NETLIST=build/$(1)/synth.v LAYOUT_HOOKS=$(PNR_HOOKS) \
 	PARTITION_DIR=$(PARTITION_DIR) $(3) \
 	$(PNR) -no_init -exit $(2) > build/$(1)/logs/$(basename $(notdir $(2)))$(4).log 2>&1 \
 	|| { tail -20 build/$(1)/logs/$(basename $(notdir $(2)))$(4).log; exit 1; }; \
@@ -59,7 +59,7 @@ define picture_step
 	> build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }
 endef
 
-FLOW_COMMON := flow/flow.mk flow/setup.tcl
+FLOW_COMMON := flow/flow.mk flow/setup.tcl $(PNR_HOOKS)
 FLOORPLAN_SCRIPTS = flow/floorplan_$(1).tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/picture.tcl \
   flow/ir_estimate.tcl scripts/chains.tcl
@@ -196,10 +196,16 @@ $(TOP_DIR)/repaired_shift.odb: $(TOP_DIR)/cts.stamp
 	$(call layout_step,hillock_srs,flow/repair_timing.tcl)
 	$(call layout_step,hillock_srs,flow/repair_shift.tcl,FLOW_SDC=constraints/hillock_srs_shift.sdc)
 
+# The hold ECO runs once for each mode that it repairs, on the database that
+# the run before left.
+ECO_FUNC := FLOW_SDC=constraints/hillock_srs_func.sdc ECO_FROM=routed ECO_TO=eco_func
+ECO_SHIFT := FLOW_SDC=constraints/hillock_srs_shift.sdc ECO_FROM=eco_func ECO_TO=eco
+
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call layout_step,hillock_srs,flow/global_route.tcl)
 	$(call layout_step,hillock_srs,flow/detail_route.tcl)
-	$(call layout_step,hillock_srs,flow/eco_hold.tcl,FLOW_SDC=constraints/hillock_srs_shift.sdc)
+	$(call layout_step,hillock_srs,flow/eco_hold.tcl,$(ECO_FUNC),_func)
+	$(call layout_step,hillock_srs,flow/eco_hold.tcl,$(ECO_SHIFT),_shift)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.stamp
 	$(call layout_step,hillock_srs,flow/finish.tcl)
@@ -227,6 +233,39 @@ power-sources: $(TOP_DIR)/final.odb scripts/power_sources.py
 	  VDD=$(TOP_DIR)/reports/bumps_VDD.csv VSS=$(TOP_DIR)/reports/bumps_VSS.csv
 	@cd signoff && if cmp -s hillock_srs.power.toml.new hillock_srs.power.toml; then \
 	  rm hillock_srs.power.toml.new; else mv hillock_srs.power.toml.new hillock_srs.power.toml; fi
+
+# CELL GROWTH
+# Cells and area of each kind at every checkpoint of a level, in stage
+# order, from synthesis to the final database: build/<level>/reports/cell_growth.tsv.
+GROWTH_STAGES_srs_partition := synth floorplan pdn scan_swap global_place scan_stitch placed cts \
+  repaired global_route routed final
+GROWTH_STAGES_hillock_srs := synth floorplan pdn scan_swap global_place scan_stitch placed cts \
+  repaired repaired_shift global_route routed eco_func eco final
+
+define growth_table
+	@rm -f build/$(1)/reports/cell_growth.tsv.new
+	@for stage in $(GROWTH_STAGES_$(1)); do \
+	  LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DIR=$(PARTITION_DIR) \
+	  STAGE=$$stage TABLE=build/$(1)/reports/cell_growth.tsv.new \
+	  $(PNR) -no_init -exit scripts/cell_growth.tcl > build/$(1)/logs/cell_growth_$$stage.log 2>&1 \
+	  || { tail -5 build/$(1)/logs/cell_growth_$$stage.log; exit 1; }; \
+	  tail -1 build/$(1)/logs/cell_growth_$$stage.log; \
+	done
+	@mv build/$(1)/reports/cell_growth.tsv.new build/$(1)/reports/cell_growth.tsv
+	@awk -F'\t' '{ if (!($$2 in seen)) { seen[$$2] = 1; order[++n] = $$2 } \
+	  if (!($$3 in known)) { known[$$3] = 1; kinds[++k] = $$3 } count[$$2, $$3] = $$4 } \
+	  END { printf "%-15s", "stage"; for (j = 1; j <= k; j++) printf " %9.9s", kinds[j]; print ""; \
+	  for (i = 1; i <= n; i++) { printf "%-15s", order[i]; \
+	  for (j = 1; j <= k; j++) printf " %9d", count[order[i], kinds[j]]; print "" } }' \
+	  build/$(1)/reports/cell_growth.tsv
+endef
+
+.PHONY: cell-growth cell-growth-partition cell-growth-top
+cell-growth: cell-growth-partition cell-growth-top
+cell-growth-partition:
+	$(call growth_table,srs_partition)
+cell-growth-top:
+	$(call growth_table,hillock_srs)
 
 # CHECKS
 # The placed design of each level against its floorplan and scan targets.

@@ -8,8 +8,16 @@ load_step repaired
 # functional mode. Hold alone is repaired here, at both corners; setup has
 # most of the 5 ns period.
 set ::clock_tree_built 1
-read_flow_constraints
+
+# REFERENCE REGISTERS
+# The budget of each enable and scan input counts from a reference register
+# that the constraints pick as they are read, by the clock arrivals that the
+# session has at that moment. Both corners and the wires are loaded first,
+# so that the pick is made on what the sign-off times.
 define_flow_scenes
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+read_flow_constraints
 estimate_parasitics -placement
 set report $report_dir/repair_shift.rpt
 tee -file $report {report_worst_slack -min -digits 1}

@@ -198,9 +198,12 @@ foreach group $stitch_order {
     error "shift group $group has no chain"
   }
 
-  # Split what the group keeps west to east into chains of their share less
-  # an equal part of what the group lacks.
-  set flops [lsort -real -index 1 $flops]
+  # Split what the group keeps into chains of their share less an equal part
+  # of what the group lacks, one functional tree after the other and each
+  # west to east. A split by place alone once left a chain with fifteen
+  # fabric flops, all synchronizer first stages, from which no latch may
+  # lead into the core tree.
+  set flops [lsort -index 3 [lsort -real -index 1 $flops]]
   set total [llength $flops]
   set parts [llength $chains]
   set lacking [expr {-$total}]

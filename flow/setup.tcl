@@ -5,6 +5,12 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count 4
 
+# ROUTER HOOKS
+# The router's own commands and options stand with the tool files.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # TECHNOLOGY AND CELLS
 set vt_tags {R L SL}
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -51,12 +57,12 @@ proc reserve_hold_cells {} {
   }
 }
 
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   global level
   if {$level eq "hillock_srs"} {
     unset_dont_use [get_lib_cells */HB*]
   }
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$args
   reserve_hold_cells
 }
 

@@ -159,3 +159,13 @@ clock tree. Area is the placed cell area without macros.
      - 0
      - 4,671 (55.0% with macros)
      - ``signoff_top.rst``
+   * - route-t9
+     - hillock_srs
+     - sign-off of timing
+     - +5.0 (+14.1 at sign-off)
+     - 0
+     - +14.4 (+13.1 at sign-off)
+     - 0
+     - 0
+     - 7,501
+     - ``cell_growth.rst``, ``scan_enable_hold.rst``
