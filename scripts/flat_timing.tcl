@@ -81,6 +81,7 @@ if {![info exists ::env(MODE)]} {
   set rows {}
   set paths {}
   set worst [dict create setup {} hold {} setup_crossing {} hold_crossing {}]
+  set shift_hold_crossing {}
   foreach mode $modes {
     foreach corner $corners {
       set name ${mode}_$corner
@@ -119,6 +120,10 @@ if {![info exists ::env(MODE)]} {
         if {[dict get $worst $check] eq {} || $slack < [lindex [dict get $worst $check] 0]} {
           dict set worst $check [list $slack "$mode $corner"]
         }
+        if {$mode eq "shift" && $check eq "hold_crossing"
+            && ($shift_hold_crossing eq {} || $slack < [lindex $shift_hold_crossing 0])} {
+          set shift_hold_crossing [list $slack $corner]
+        }
       }
       foreach check {setup hold} {
         if {[dict get $figures $check] < 0} {
@@ -153,6 +158,9 @@ if {![info exists ::env(MODE)]} {
   if {$level eq "hillock_srs"} {
     lappend figure [format "across the partition pins %s and %s ps" \
       [shown [lindex [dict get $worst setup_crossing] 0]] [shown [lindex [dict get $worst hold_crossing] 0]]]
+    # Shift-mode hold between the staggered partitions and the top's groups
+    lassign $shift_hold_crossing slack where
+    lappend figure [format "shift hold across the partition pins %s ps (%s)" [shown $slack] $where]
   }
   verdict "flat timing PASS: $level ($stage), [join $figure {, }], [llength $rows] mode-corners, $seconds s"
 }
