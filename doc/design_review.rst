@@ -36,7 +36,7 @@ each row.
      - Toggle handshakes break when one domain is reset alone: a core reset during a write loses it or performs it after an ERROR, and a fabric reset repeats the last write.
      - serious
      - Four-phase level handshake. Each reset forces its own side low, the core acts only on a request seen low since its reset, and the bridge answers ERROR while the core is in reset.
-     - ``reset_core`` and ``reset_fabric`` runs; the message model
+     - ``reset_core`` run, with its sweep of writes cut by the core reset, and ``reset_fabric`` run
    * - R5
      - A BIST start during traffic corrupts the calendars, and a decrement at count zero wraps to 1,023 and stalls an entry for good.
      - serious

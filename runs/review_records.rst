@@ -62,3 +62,12 @@ the run that covers it.
    * - R5
      - fix given as fragments joined by semicolons
      - the same fix in whole sentences
+   * - R4
+     - covered by the ``reset_core`` and ``reset_fabric`` runs and "the
+       message model", which models the flow table's messages, not the
+       bridge's handshake
+     - the two runs alone, with the sweep of writes cut by the core reset
+       that ``reset_core`` now holds
+
+The fix of R5 was complete in the committed table. It read as a list of
+fragments joined by semicolons, so it is now written in whole sentences.
