@@ -32,6 +32,21 @@ that made them stayed in the build folder of that run.
    * - netlist BIST
      - the partition with a RAM model that has a stuck bit
      - ``bist_fail`` 1111
+   * - flat timing
+     - no settings file for the placer's timer
+     - ``missing tools/own_checks/timer.tcl`` (``flat_timing.rst``)
+   * - partition view error
+     - the TT view in place of the SS view
+     - up to 136.6 ps optimistic (``flat_timing.rst``)
+   * - hand-off model against flat timing
+     - the top's model timed without the constraints' derates
+     - 734 paths optimistic, up to 52.4 ps (``handoff.rst``)
+   * - hand-off LEF against GDS
+     - ``hsel`` moved by 0.5 um in the LEF
+     - two mismatches (``handoff.rst``)
+   * - cell growth
+     - a checkpoint that does not exist
+     - stops with exit status 2 (``cell_growth.rst``)
    * - floorplan and chain check
      - chains 12 flops apart, a bypassed lockup latch, the old scan port
        constraints
