@@ -168,6 +168,18 @@ scan-sim-top: $(CELL_MODELS)
 	  --models $(CELL_MODELS) --out $(CHECKS_DIR)/hillock_srs/scan -- \
 	  $(call check_simulate,$(CHECKS_DIR)/hillock_srs/scan/files.f,hillock_srs_scan_tb,\
 	  +chains=$(TOP_CHAINS) +vcd=$(call scan_vcd,hillock_srs) +window=$(SHIFT_WINDOW))
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim-top-inputs
+
+# The top's functional inputs are false paths in shift: with them changing
+# at random between the shift edges, every chain must still shift exactly.
+# SCAN_CAPTURE_GROUP=K holds one group's scan_en low, as a bad input.
+scan-sim-top-inputs: $(CELL_MODELS)
+	@$(PYTHON) scripts/scan_shift_sim.py --level hillock_srs --note "functional inputs toggling" \
+	  --chains $(TOP_CHAINS) \
+	  --netlist $(TOP_NETLIST) --file $(PARTITION_NETLIST) --file $(RAM_MODEL) --file $(REGFILE_MODEL) \
+	  --models $(CELL_MODELS) --out $(CHECKS_DIR)/hillock_srs/scan_inputs -- \
+	  $(call check_simulate,$(CHECKS_DIR)/hillock_srs/scan_inputs/files.f,hillock_srs_scan_tb,\
+	  +chains=$(TOP_CHAINS) +toggle_inputs $(if $(SCAN_CAPTURE_GROUP),+capture_group=$(SCAN_CAPTURE_GROUP)))
 
 # FOUR-STATE RESET CHECK
 # After both resets, with the test inputs at 0, no control output of the top
@@ -213,7 +225,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 bad_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS_DIR=$(BAD_DIR)
 
 .PHONY: flat-timing-bad flat-timing-partition-bad view-error-bad shift-ir-bad area-shares-bad \
-  scan-sim-bad xcheck-bad bist-netlist-bad
+  scan-sim-bad scan-sim-top-inputs scan-sim-top-inputs-bad xcheck-bad bist-netlist-bad
 flat-timing-bad:
 	@$(bad_make) flat-timing FLAT_EXTRA_SDC=tests/cases/flat_timing_margins.sdc
 
@@ -243,6 +255,10 @@ scan-sim-bad:
 	@mkdir -p $(BAD_DIR)
 	@awk -F '\t' -v OFS='\t' 'NR == 2 {$$5 = $$5 - 1} 1' $(PARTITION_CHAINS) > $(BAD_DIR)/chains_short.tsv
 	@$(bad_make) scan-sim-partition PARTITION_CHAINS=$(BAD_DIR)/chains_short.tsv
+
+# Group 0 captures its D pins while the inputs change.
+scan-sim-top-inputs-bad:
+	@$(bad_make) scan-sim-top-inputs SCAN_CAPTURE_GROUP=0
 
 xcheck-bad:
 	@mkdir -p $(BAD_DIR)

@@ -111,6 +111,7 @@ def main():
     parser.add_argument("--models", required=True, help="list of the cell models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--note", default="", help="added to the verdict, e.g. how the run differs")
     options = parser.parse_args(arguments[:split])
     command = arguments[split + 1:]
 
@@ -119,6 +120,7 @@ def main():
     result = out / "result.txt"
     result.unlink(missing_ok=True)
     start = time.monotonic()
+    level = f"{options.level} ({options.note})" if options.note else options.level
     try:
         for path in (options.chains, options.netlist):
             if not Path(path).is_file():
@@ -136,10 +138,10 @@ def main():
         seconds = time.monotonic() - start
         if bad:
             raise CheckFailed(f"{len(bad)} of {width} chains wrong: " + "; ".join(bad[:4]))
-        line = (f"{CHECK} PASS: {options.level}, {width} of {width} chains, "
+        line = (f"{CHECK} PASS: {level}, {width} of {width} chains, "
                 f"{compared} bits compared, 0 mismatches, 0 unknown, {seconds:.0f} s")
     except (CheckFailed, OSError) as error:
-        line = f"{CHECK} FAIL: {options.level}, {error}"
+        line = f"{CHECK} FAIL: {level}, {error}"
     print(line)
     result.write_text(line + "\n")
     sys.exit(0 if " PASS: " in line else 1)
