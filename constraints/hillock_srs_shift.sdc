@@ -40,7 +40,10 @@ foreach group {0 1 2 3} {
 # Every flop loads SI while the chains shift, so nothing is captured from the
 # functional inputs and nothing outside reads the outputs. They keep their
 # functional budgets against the shift clock of the group that holds their
-# registers and are timed like any port, with no exception.
+# registers, so that every port has a delay, and their paths are false.
+# Timed, their hold in shift padded the east inputs' functional path past
+# its setup (-0.3 ps on deq_req_port1 at SS) and put hold cells on the
+# AHB-Lite outputs.
 set west [at_mean_arrival scan_clk0]
 set_input_delay {*}$west -max 450 $west_inputs
 set_input_delay {*}$west -min 0 $west_inputs
@@ -55,6 +58,13 @@ set_input_delay {*}$east -max 1111 $ahb_inputs
 set_input_delay {*}$east -min 0 $ahb_inputs
 set_output_delay {*}$east -max 1111 $ahb_outputs
 set_output_delay {*}$east -min 0 $ahb_outputs
+# The inputs reach only D pins and clock-gate enables, which scan_en masks.
+# The scan shift simulation changes them at random between the shift edges
+# and every chain must still shift exactly.
+set_false_path -from [concat $west_inputs $east_inputs $ahb_inputs]
+# The outputs repeat functional flops. Nothing in the block reads them, and
+# the chip keeps its own receivers in shift while the chains shift.
+set_false_path -to [concat $west_outputs $east_outputs $ahb_outputs]
 
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers,

@@ -23,28 +23,8 @@ name = "bist"
 sdc = ["constraints/hillock_srs_bist.sdc"]
 
 # PORT BUDGETS OUTSIDE THE SPECIFICATION'S MODES
-# While the chains shift, the functional ports keep their functional budgets
-# against the shift clock of the group that holds their registers, the
-# AHB-Lite ports in nanoseconds since hclk is idle. Outside shift, scan_out
-# has no reader and keeps a tenth of the core period outside.
-[[timing.port]]
-name = "ing_*"
-modes = ["shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = "deq_*"
-modes = ["shift"]
-input_ns = [0.0, 0.72]
-output_ns = [0.0, 0.72]
-
-[[timing.port]]
-name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hready", "hwdata*", "hrdata*", "hreadyout", "hresp"]
-modes = ["shift"]
-input_ns = [0.0, 1.111]
-output_ns = [0.0, 1.111]
-
+# Outside shift, scan_out has no reader and keeps a tenth of the core period
+# outside, so that it is timed with no exception.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "bist"]
