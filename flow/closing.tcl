@@ -76,12 +76,21 @@ proc report_cell_shares {report} {
 # through it are timed and repaired too: the functional constraints hold it
 # low. The top's functional constraints leave the enables free already, and
 # its shift mode gets a hold repair of its own.
+#
+# The port budgets count from a reference register that the constraints
+# pick as they are read, by the clock arrivals that the session has then.
+# Both corners and the wires are loaded first, so that the pick rests on
+# what the sign-off times. Read before them, the repair after the top's
+# tree saw hold misses of up to 68 ps at the east inputs, and its hold cells
+# took the inputs' functional paths past setup at the sign-off.
 proc read_closing_constraints {} {
-  global level
+  global level platform_dir
   set ::clock_tree_built 1
+  define_flow_scenes
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
   read_flow_constraints
   if {$level eq "srs_partition"} {
     unset_case_analysis [get_ports scan_en]
   }
-  define_flow_scenes
 }
