@@ -367,7 +367,8 @@ and port budgets, the constraints hold the exceptions below. There is no
 multicycle path at either level.
 
 At the top, the endpoints of each exception are those that the sign-off
-counts for it in each mode (run ``so_top2``, commit e51e3d7). Where a
+counts for it in each mode (the clean sign-off run ``so_top`` at commit
+21ca4a8). Where a
 ``set_max_delay`` and a ``set_false_path -hold`` share their start, one row
 gives both, and each covers the same endpoints.
 
@@ -402,11 +403,6 @@ gives both, and each covers the same endpoints.
      - SI is not loaded while ``scan_en`` is low. Group 3 chains start in the
        fabric tree, so the inputs are bounded like the resets.
    * - func, bist
-     - false path to ``scan_out``
-     - the 40 ``scan_out`` ports
-     - 40
-     - ``scan_out`` repeats a functional flop and is read only in shift
-   * - func, bist
      - ``set_max_delay 1111`` and hold cut from ``scan_en``
      - SE pins of 10,430 flops and 327 clock gates, and ``scan_en`` of the
        four partitions
@@ -427,15 +423,16 @@ gives both, and each covers the same endpoints.
    * - func, bist
      - ``set_max_delay 1111 -ignore_clock_latency`` and hold cut from
        ``clk`` to ``hclk``
-     - D pins of the bridge's read data (32) and error flag, and the
-       first stages of its two synchronizers
-     - 35
+     - D pins of the bridge's read data (32) and error flag, the first
+       stages of its two synchronizers, and 1 SI pin where a chain steps
+       from the core tree into the fabric tree
+     - 36
      - the register block holds its answer until the request falls
    * - func, bist
      - the same from ``hclk`` to ``clk``
-     - D pins of the register block (853) and 2 SI pins where a chain
+     - D pins of the register block (853) and 1 SI pin where a chain
        steps from the fabric tree into the core tree
-     - 855
+     - 854
      - the bridge holds address, size, direction and data until it sees
        the acknowledge
    * - shift
@@ -452,12 +449,16 @@ gives both, and each covers the same endpoints.
      - false path from the functional inputs
      - D pins of 450 flops and enables of 3 clock gates
      - 453
-     - every flop loads SI and every gate is open while ``scan_en`` is high
+     - every flop loads SI and every gate is open while ``scan_en`` is high.
+       The scan shift simulation changes the inputs at random between the
+       shift edges, and every chain must still shift exactly.
    * - shift
      - false path to the functional outputs
      - 260 ports
      - 260
-     - not sampled while the chains shift
+     - nothing in the block reads them, and the chip keeps its receivers in
+       shift while the chains shift (integration notes, Scan). There is no
+       proof or assertion at the block.
    * - shift
      - ``set_max_delay 1111`` and hold cut from ``rst_n``
      - as in func
@@ -487,15 +488,15 @@ RAMs' BIST select is held at 1 through ``u_march.busy`` QN, as at the top.
    * - top
      - func
      - 2
-     - 13
-     - 23,698
-     - 11,869
+     - 12
+     - 23,658
+     - 11,829
    * - top
      - bist
      - 3
-     - 13
-     - 23,698
-     - 11,869
+     - 12
+     - 23,658
+     - 11,829
    * - top
      - shift
      - 2
@@ -521,8 +522,8 @@ RAMs' BIST select is held at 1 through ``u_march.busy`` QN, as at the top.
      - 0
      - 0
 
-The sign-off counts each constraint line once, 24 at the top and 2 in the
-partition, and adds the endpoints of every exception in every mode, 48,385
+The sign-off counts each constraint line once, 23 at the top and 2 in the
+partition, and adds the endpoints of every exception in every mode, 48,305
 at the top. Of these, 43,044 are the ``scan_en`` pair in func and bist
 (four times 10,761). At the top ``scan_en`` is bounded rather than held by
 case analysis, so that the SI arcs stay timed and the chains' steps between
@@ -531,9 +532,11 @@ were counted by ``scripts/exception_endpoints.tcl`` on the same databases.
 
 No exception cuts a path that carries data in its mode. The reset and
 crossing paths do carry data, and they stay bounded by their
-``set_max_delay``. Three false paths lie inside one clock: the
-``scan_out`` ports in func, and the functional inputs and outputs in shift.
-The testbench checks that every ready and response is low while ``rst_n``
+``set_max_delay``. Two false paths lie inside one clock, the functional
+inputs and outputs in shift. The inputs' rests on the scan shift
+simulation, the outputs' on the chip alone. ``scan_out`` is timed in func
+and bist against ``clk`` with 111 ps outside, a budget of the sign-off
+configuration, since nothing reads it there. The testbench checks that every ready and response is low while ``rst_n``
 is low. The liveness check of each row is in the run records (exceptions).
 
 Floorplan
@@ -609,6 +612,93 @@ utilization over the core's width, (6,429.3 + 2,247.2) / 0.42 / 344.898
 = 59.90 um, rounded up to 222 rows (59.940 um), with 1.35 um margins.
 The top's die area is 80,875 um2, which the limits can take as the goal
 on ``die_area_um2``.
+
+Cell count
+~~~~~~~~~~
+
+The requirements estimate 25,000 cells for each partition and 15,000 at
+the top, about 115,000 placed instances for the block. The limits plan
+50,000 cells for the partition and 30,000 for the top, and the sign-off
+allows 1.5 times that at synthesis. Placed standard cells below leave out
+taps (2,033 in the partition, 3,387 at the top) and fillers. The figures
+come from ``make cell-growth`` on the clean sign-off run at commit 21ca4a8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimated
+     - planned
+     - synthesized
+     - placed
+     - placed over synthesized
+   * - partition
+     - 25,000
+     - 50,000
+     - 25,389
+     - 32,625
+     - 1.28
+   * - top
+     - 15,000
+     - 30,000
+     - 34,231
+     - 48,761
+     - 1.42
+   * - block, four partitions and the top
+     - about 115,000
+     - 230,000
+     - 135,787
+     - 179,261
+     - 1.32
+
+The partition meets its estimate at synthesis. The top does not, because
+its table banks keep their request queues in flops: 8 banks of 8 entries
+of 68 bits (4,352 flops) and 8 decrement queues of 24 entries of 9 bits
+(1,728 flops), 6,080 of the top's 10,434 flops, with their write enables
+and read multiplexers. The estimate left these queues out. They are sized
+by the bank's service rule (Table details), so a smaller count would cut
+the function.
+
+From synthesis to the routed layout the cells grow as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - added by
+     - partition
+     - top
+   * - buffers and sizing of timing-driven placement and setup repair
+     - 4,832
+     - 5,094
+   * - repair of slew, capacitance and fanout, and ties
+     - 95
+     - 374
+   * - clock tree and bank or RAM taps
+     - 337
+     - 1,539
+   * - port buffers
+     - 176
+     - 574
+   * - lockup latches
+     - 0
+     - 7
+   * - hold cells
+     - 2,391
+     - 7,126
+   * - synthesized cells removed or merged by repair
+     - -595
+     - -184
+
+At the top most hold cells stand before SI pins (4,115 of 5,508 where
+they were counted by kind of end, route-t9). The chains' steps between
+neighbouring flops have no logic, and the top's functional mode times them
+too, since ``scan_en`` is bounded there rather than held, so the repair
+after the tree pads them once and shift reuses the same cells. The hold
+ECO of shift pads ends that meet narrowly as well (1,277 cells in the
+clean run for one end that missed by 3.8 ps). Two settings of the router's
+repairs had added 13,438 crosstalk buffers and about 5,000 hold cells on
+ends that already met their margin; both are off (the run records, cell
+growth).
 
 Budgets
 -------

@@ -313,3 +313,56 @@ Not checked
   judges where they leave a synchronizer.
 * The placement and the hold repairs do not give identical results from
   run to run of a changed flow, so the counts above hold for this run.
+
+The clean sign-off run
+----------------------
+
+The clean sign-off run at commit 21ca4a8 (``make signoff`` from an empty
+build folder, counted by ``make cell-growth`` in that checkout) differs
+from route-t9 in three changes that came after it: ``scan_out`` is timed
+in func and bist, the closing repairs read their constraints after both
+corners and the wires, and the port false paths of shift are as before.
+The partition's setup repair and the top's hold cells grew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and stage
+     - route-t9 (top), route-p3 (partition)
+     - clean run
+   * - partition, setup repair after the tree
+     - +492
+     - +2,307
+   * - partition, hold repair after the tree
+     - +1,884
+     - +1,859
+   * - partition, hold repair on global routes
+     - +455
+     - +532
+   * - partition, final standard cells
+     - 30,901
+     - 32,625
+   * - top, hold repair after the tree, func and shift
+     - +3,876
+     - +4,015
+   * - top, hold repair on global routes
+     - +102
+     - +493
+   * - top, routed ECO, func and shift
+     - +1,530
+     - +2,618
+   * - top, final standard cells
+     - 47,093
+     - 48,761
+
+Read after the corners and wires, the constraints pick other reference
+registers for the port budgets, and the partition's repair after the tree
+found more setup to mend at its ports: 1,815 more buffers and sizing
+cells, with its sign-off setup going from +40.5 to +51.1 ps and hold from
++11.1 to +12.4 ps. In the top's shift ECO one
+end missed by 3.8 ps, and the repair at a margin of 0 also padded the ends
+that met narrowly: 1,277 cells. ``-hold_missed_only`` would leave those,
+but the sign-off reads hold up to 6 ps below the flow on some ends, so it
+was not tried in a full run. The block holds 48,761 + 4 x 32,625 = 179,261
+standard cells, ties included, with hold cells 5.97% of the top's cell
+area and 4.08% of the partition's.

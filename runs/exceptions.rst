@@ -132,6 +132,36 @@ shift are shown by structure only: the script finds only D pins and gate
 enables under that exception. No testbench drives them during shift, since
 the scan bench ties them to zero. There is no multicycle path.
 
+Changes that followed
+---------------------
+
+``scan_out`` in func and bist is no longer a false path. It is timed
+against ``clk`` with a tenth of the core period outside (111 ps, a budget
+of its own in ``signoff/hillock_srs.toml``), and on the routed top of run
+``so_top2`` it met setup by 315 ps at SS and hold by 23 ps at FF with no
+outside delay at all. The sign-off's sdc check refused a budget of 0 ns
+(max above 0 required), hence the 111 ps.
+
+The functional ports in shift were timed too, against their functional
+budgets on the shift clocks, in the clean run at 73537c9. That run failed:
+the shift-mode hold repair put HB1 cells on the AHB-Lite outputs, which
+broke the slew and capacitance limits (``hold13708/Y`` 31.3 fF, 23.0 fF
+allowed, 34 pins over slew), and in a trial that kept hold cells off the
+output nets the hold cells of shift took an east input's functional path
+past setup (-0.26 ps, ``deq_req_port1[1]`` to
+``u_egress.request_port_q[5]``). Both false paths in shift were therefore
+restored:
+
+* the inputs' false path now has a testbench assertion: the top's scan
+  shift simulation runs a second time with every functional input changing
+  at random twice between the shift edges (``scan-sim-top-inputs`` in the
+  own checks), and every chain must still shift exactly. It passed on all
+  40 chains of the 73537c9 netlist (27,428 bits), and failed with one
+  group's ``scan_en`` held low (10 chains wrong);
+* the outputs' false path has neither proof nor assertion. It rests on the
+  chip keeping its own receivers in shift while the chains shift, which the
+  integration notes state. It is listed as an open item.
+
 Seen to fail
 ------------
 
