@@ -169,3 +169,51 @@ clock tree. Area is the placed cell area without macros.
      - 0
      - 7,501
      - ``cell_growth.rst``, ``scan_enable_hold.rst``
+   * - route-p4
+     - srs_partition
+     - sign-off, clean run at 21ca4a8
+     - +51.1 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0
+     - 4,760 (55.7% with macros)
+     - ``signoff_clean.rst``
+   * - route-t10
+     - hillock_srs
+     - sign-off, clean run at 21ca4a8
+     - +26.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 7,625
+     - ``signoff_clean.rst``, ``cell_growth.rst``
+
+Records that are not layout runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - subject
+   * - ``flat_timing.rst``
+     - flat timing against each level's sign-off, and the partition views' error
+   * - ``scan_enable_hold.rst``
+     - the flow's hold of the ``scan_en`` paths against the sign-off's
+   * - ``cell_growth.rst``
+     - cells of each level by stage, and what made the top grow
+   * - ``exceptions.rst``
+     - every exception of each level, its endpoints and its liveness
+   * - ``macro_power.rst``
+     - the macros' power in the drop analysis
+   * - ``mutants.rst``
+     - the two surviving mutants of the control draw and their new checks
+   * - ``review_records.rst``
+     - utilization figures and the design review rows brought up to date
+   * - ``clock_insertion.rst``
+     - insertion delay of every clock tree at each corner
+   * - ``handoff.rst``
+     - the hand-off views and their checks
+   * - ``own_checks.rst``
+     - each own check on its bad input

@@ -1,0 +1,128 @@
+Clean sign-off run of both levels
+=================================
+
+The sign-off stands on one run of ``make signoff`` from a fresh clone of
+the repository at commit 21ca4a8, with an empty build folder and the
+flow's fixed thread counts (4 for each layout session and for synthesis,
+``-j 4`` for the sign-off command, 3 for the own checks' sessions). It took
+3,718 s. Two earlier attempts failed and are recorded below with what
+followed them.
+
+Result
+------
+
+.. code-block:: text
+
+   SIGNOFF PASS srs_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hillock_srs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat timing PASS: hillock_srs (routed), worst setup +28.7 ps (func SS), worst hold +12.5 ps (func FF),
+     across the partition pins 237.6 and 22.1 ps, shift hold across the partition pins 22.1 ps (FF)
+   view error PASS: views at most +3.0 ps optimistic (tolerance 5.0 ps), 8 rows
+   static IR of the shift workload PASS: srs_partition, VDD 0.120% and VSS 0.103% (limit 0.3%)
+   static IR of the shift workload PASS: hillock_srs, VDD 0.311% and VSS 0.386% (limit 2.1%)
+   cell shares PASS: srs_partition, hold buffers 4.08%, SLVT 5.76%
+   cell shares PASS: hillock_srs, hold buffers 5.97%, SLVT 6.94%
+   scan shift simulation PASS: 8 of 8 and 40 of 40 chains, and 40 of 40 with the functional inputs toggling
+   four-state reset check PASS: rtl and netlist, 9 control outputs known
+   memory BIST on the netlist PASS: hillock_srs, 24 macros, 2726 core cycles
+   own checks: 7 of 7 targets passed
+   4 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - srs_partition
+     - hillock_srs
+   * - setup, worst mode and corner
+     - +51.1 ps
+     - +26.6 ps
+   * - hold, worst mode and corner
+     - +12.4 ps
+     - +10.1 ps
+   * - static drop, functional workload
+     - 0.21%
+     - 1.81%
+   * - power, functional workload
+     - 27.4 mW
+     - 184.2 mW
+   * - placed standard cells
+     - 32,625
+     - 48,761
+   * - cell area
+     - 4,760.2 um2
+     - 7,624.9 um2
+   * - exceptions, excepted endpoints
+     - 2, 0
+     - 23, 48,305
+   * - DRC and router violations
+     - 0, 0
+     - 0, 0
+
+The run was made with ``SIGNOFF_FLAGS=--record``, so its figures are
+``runs/signoff.csv`` as committed next (26f4a0c). The sign-off refuses
+``--release`` and ``--record`` together ("CI and releases compare figures
+with the record; write it in a run of your own"), so the release is a
+run of its own on the same layout, below.
+
+The first attempts
+------------------
+
+At 47b664f the run was started with ``--release --record`` and stopped at
+the partition's sign-off with the error above.
+
+At 73537c9 (``--record``) the partition passed, and the top failed one
+check:
+
+.. code-block:: text
+
+   FAIL  electrical   4 of 19 items passed
+     fail slew/func/SS: 34 pins over; worst hold13708/Y 0.7318 ns (at most 0.32)
+     fail capacitance/func/SS: 7 pins over; worst hold13708/Y 31.28 fF (at most 23.04)
+
+``hold13708`` was an HB1 cell that the shift mode's hold repair had put on
+``hrdata[1]``, driving the port. At that commit the functional ports were
+timed in shift against their functional budgets, instead of being false
+paths, and the router reads a port budget that counts from a reference
+register more strictly for hold than the sign-off does (about 50 ps on
+the AHB-Lite outputs, ``flat_timing.rst``). Three trials on that layout
+followed in a worktree, each to the sign-off's timing checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - output port nets kept from hold repair
+     - electrical passed; setup -0.26 ps on ``deq_req_port1[1]`` to
+       ``u_egress.request_port_q[5]``, whose path held a hold cell of the
+       shift ECO; 48,014 cells
+   * - slew and capacitance repaired after each hold repair
+     - the shift ECO no longer closed hold (-8.5 ps after 1,222 cells);
+       dropped
+   * - false paths in shift again
+     - electrical passed; setup -11.6 ps on ``deq_req_port1[0]`` to
+       ``u_egress.request_port_q[4]``, 3 endpoints
+   * - and the closing repairs read their constraints after both corners
+       and the wires
+     - electrical and slack passed at both levels
+
+In the third trial the east inputs' functional paths held up to three HB
+cells (about 190 ps) from the repair after the tree, which had read hold
+misses of up to 68 ps there (``repair_timing.rpt``). Its constraints were
+read before the scenes and the wires, so their reference registers were
+picked on other arrivals than the sign-off's. The fix is in
+``flow/closing.tcl``; the shift repair and the hold ECO already read
+theirs in that order. The false path from the functional inputs in shift
+gained its testbench assertion (the scan shift simulation with the
+inputs toggling, ``exceptions.rst``).
+
+Not checked
+-----------
+
+* The sign-off reported its antenna check as not applicable here, and no
+  other antenna check was run.
+* The setup and hold of both levels rest on typical-only views of the
+  RAMs and banks, so they are estimates.
+* The flat timing and view-error checks use the router's timer with the
+  sign-off's reading of gates, not the sign-off's timer.
