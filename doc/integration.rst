@@ -51,16 +51,16 @@ has none.
      - x = 133.8 to 213.7 um; clocks at 173.8 to 175.2 um, resets and
        ``test_mode`` at 175.3 to 177.7 um
 
-Pin positions are from the routed top (route-t8), and the abstract of the
-hand-off gives each one.
+Pin positions are from the routed top of the clean sign-off run
+(``final.def``), and the abstract of the hand-off gives each one.
 
 Placement in the chip
 ---------------------
 
 The block uses every layer over its whole outline. Signals route up to M7
 at the top and up to M6 inside the partitions. M7 runs vertically over the
-partitions too. It carries part of the top's signals there (30,723 um of
-M7 wire in all, ``so_top2``) and the M7 supply straps that join the
+partitions too. It carries part of the top's signals there (39,696 um of
+M7 wire in all, ``so_top``) and the M7 supply straps that join the
 partitions' M6 supply pins. M8 and M9 carry only the supply mesh. The
 abstract therefore blocks M1 to M9 across the whole outline, and nothing
 of the chip's may be placed or routed over any part of the block, the
@@ -102,8 +102,8 @@ Of the chip's drop budget the block takes 3% of 0.70 V per rail at 1.25
 times the power of each workload, from its bumps to its cells. That is
 2.4% at the measured power, of which the top has 2.1% (bumps to partition
 pins) and each partition 0.3%. The package and anything above the bumps
-are the chip's. The two levels' drops add, and the table adds the worst
-rail of each level although the worst points lie apart.
+are the chip's. The two levels' drops add, and the table adds each rail's
+worst drop at both levels although the worst points lie apart.
 
 .. list-table::
    :header-rows: 1
@@ -116,33 +116,34 @@ rail of each level although the worst points lie apart.
      - block, worst rail
      - at 1.25 times the power
    * - functional
-     - 185.5 mW (``so_top2``)
-     - 1.77%, 1.83% (``so_top2``)
-     - 0.19%, 0.21% (``so_partition``)
-     - 2.04% (14.3 mV)
-     - 2.55% of 3%
+     - 184.2 mW (``so_top``)
+     - 1.75%, 1.81% (``so_top``)
+     - 0.20%, 0.21% (``so_partition``)
+     - 2.03% (14.2 mV)
+     - 2.53% of 3%
    * - scan shift
-     - 35.65 mW (own checks)
+     - 34.60 mW (own checks)
      - 0.31%, 0.39% (own checks)
      - 0.12%, 0.10% (own checks)
-     - 0.50%
-     - 0.62% of 3%
+     - 0.49%
+     - 0.61% of 3%
 
 Both workloads are static analyses at TT. The functional one is the
 testbench's sustained run and the shift one a pseudo-random fill shifted
-through every chain. The functional 185.5 mW is 265 mA at 0.70 V, about
-14.7 mA a VDD bump on average, and 5.94 W for 32 copies. The power and
+through every chain. The functional 184.2 mW is 263 mA at 0.70 V, about
+14.6 mA a VDD bump on average, and 5.89 W for 32 copies. The power and
 drop rest on the macros' typical-only models and on the budgets that the
 specification gives the macros for IR, so they are estimates. The sign-off
-counts each macro's Liberty power and its stated budget together, and
-``runs/macro_power.rst`` estimates that this raises the top's drop by 0.5
-to 0.6 points. We give the sign-off's figures, which lie on the safe side.
+adds each macro's stated budget to the power of its Liberty model, so every
+macro counts for more than its budget (see the record Macro power in the
+drop analysis). We give the sign-off's figures, which lie on the safe
+side.
 
 .. image:: images/ir_hillock_srs_func.png
    :width: 600
 
-The map is the top's functional drop of ``so_top2``. The worst points lie
-at table banks 3 and 5 in the spine.
+The map is the top's functional drop of ``so_top``. The worst points lie
+at table banks 3 (VDD) and 5 (VSS) in the spine.
 
 Clocks
 ------
@@ -182,9 +183,10 @@ through lockup latches that rely on it (see Scan).
 
 The port budgets below count from the mean clock arrival at the block's
 registers, so the chip's tree must bring each clock pin early by the
-insertion delay of its tree. We measured the routed top with the sign-off's
-parasitics (run ``clock-insertion``). Arrivals are in ps from the clock's
-rising edge at the pin, taken midway between early and late.
+insertion delay of its tree. We measured the routed top of the clean
+sign-off run with the parasitics of ``so_top`` (run ``clock-insertion``).
+Arrivals are in ps from the clock's rising edge at the pin, taken midway
+between early and late.
 
 .. list-table::
    :header-rows: 1
@@ -197,53 +199,55 @@ rising edge at the pin, taken midway between early and late.
      - FF
    * - ``clk``
      - 10,344 top flops, mean (earliest to latest)
-     - 460.9 (435.1 to 496.8)
-     - 339.1 (318.0 to 366.8)
-     - 271.0 (252.5 to 294.1)
+     - 486.7 (460.8 to 531.5)
+     - 356.8 (338.4 to 392.6)
+     - 284.0 (267.5 to 314.0)
    * - ``clk``
      - partition ``clk`` pins
-     - 246.7 to 250.4
-     - 181.5 to 185.6
-     - 144.6 to 149.1
+     - 260.9 to 273.2
+     - 191.4 to 202.6
+     - 152.5 to 163.0
    * - ``clk``
      - partition registers, mean (estimate)
-     - 435.4 to 439.1
-     - 323.8 to 327.9
-     - 261.1 to 265.6
+     - 449.7 to 462.0
+     - 333.8 to 345.0
+     - 269.1 to 279.6
    * - ``hclk``
      - 90 fabric flops
-     - 293.5
-     - 212.2
-     - 166.7
+     - 293.1
+     - 211.3
+     - 165.9
    * - ``scan_clk0``
      - top group 0
-     - 422.3
-     - 307.5
-     - 243.4
+     - 361.9
+     - 265.9
+     - 212.9
    * - ``scan_clk1``
      - top group 1
-     - 390.5
-     - 282.0
-     - 221.9
+     - 352.8
+     - 258.7
+     - 206.7
    * - ``scan_clk2``
      - top group 2
-     - 404.0
-     - 294.5
-     - 233.4
+     - 358.6
+     - 265.1
+     - 213.7
    * - ``scan_clk3``
      - top group 3 and the fabric
-     - 396.5
-     - 287.5
-     - 227.2
+     - 352.5
+     - 263.3
+     - 214.3
    * - ``scan_clk<p>``
      - registers of partition p (estimate)
-     - 427.5 to 433.8
-     - 315.3 to 320.3
-     - 252.7 to 257.0
+     - 383.3 to 397.6
+     - 287.5 to 299.4
+     - 233.8 to 245.0
 
-The registers at the ports lie within 35.8 ps of the mean at SS for
-``clk`` and within 1.8 ps for ``hclk`` (``so_top2``). Per-tree figures and
-the command are in ``runs/clock_insertion.rst``.
+The registers at the ports lie within 26.8 ps of the mean at SS for
+``clk`` and within 1.7 ps for ``hclk`` (``so_top``). In shift the fabric's
+90 flops arrive 121.3 ps (SS) before the core flops of group 3, which
+share ``scan_clk3`` with them. Per-tree figures and the command are in the
+record Clock insertion of the routed top.
 
 Resets
 ------
@@ -285,7 +289,7 @@ flops of the block that are on no scan chain.
        after ``hresetn`` rises is taken and served in full
 
 The reset-to-ready count is checked exactly by the testbench (the
-``reset_core`` run in ``so_top2``), and the access in the first cycle after
+``reset_core`` run in ``so_top``), and the access in the first cycle after
 ``hresetn`` by its ``reset_fabric`` run. The shortest reset lengths in the
 table follow from the RTL and were not run as such. A safe first access
 after ``rst_n`` is to read ``ID`` or ``STATUS`` until it answers OKAY.
@@ -345,12 +349,17 @@ path may take, minimum and maximum.
      - none
      - at most 1,111 ps from the pin, no hold
      - \-
+   * - ``scan_out``, in func and bist
+     - no data
+     - ``clk``
+     - 0 to 111 ps
+     - \-
 
 ``rst_n`` is the one input that reaches outputs through logic alone. A
-fall of ``rst_n`` arrives at ``deq_rsp_word0`` with 52.4 ps to spare at SS
-against the 1,111 ps bound less the 720 ps east budget (``so_top2``), so a
-copy's readies and responses fall within about 340 ps of its ``rst_n`` pin
-at SS.
+fall of ``rst_n`` arrives at ``deq_rsp_word1`` with 107.2 ps to spare at
+SS against the 1,111 ps bound less the 720 ps east budget (``so_top``), so
+a copy's readies and responses fall within about 284 ps of its ``rst_n``
+pin at SS.
 
 .. list-table::
    :header-rows: 1
@@ -480,11 +489,17 @@ lockup latches.
      - 1,303, 1,304
      - 1 each
      - ``scan_clk1``
-   * - 6, 7
+   * - 6
      - top
-     - ``scan_clk3`` (fabric, then core), then ``scan_clk2``
-     - 1,304 each
-     - 2 each
+     - ``scan_clk3`` (core), then ``scan_clk2``
+     - 1,304
+     - 1
+     - ``scan_clk2``
+   * - 7
+     - top
+     - ``scan_clk3`` (core, then fabric), then ``scan_clk2``
+     - 1,304
+     - 2
      - ``scan_clk2``
    * - 8(p+1) to 8(p+1)+7
      - partition p
@@ -493,9 +508,10 @@ lockup latches.
      - 0
      - ``scan_clk<p>``
 
-Chain lengths are from the routed layouts (route-t8, route-p3), and the
-scan shift simulation moved data through all 40 chains without a mismatch
-(own checks).
+Chain lengths and latches are from the chain lists of both routed levels
+in the clean sign-off run (seven lockup latches at the top, none in the
+partitions). The scan shift simulation moved data through all 40 chains
+without a mismatch (own checks).
 
 Each ``scan_en[k]`` enables the scan flops and clock gates of top shift
 group k and of partition k. Six top chains pass through two groups, so all
@@ -532,8 +548,17 @@ of partition k may change from the rising edge of ``scan_clk<k>`` as the
 registers see it (the pin's edge plus the tree's insertion in Clocks) and
 must arrive within 1,111 ps of it. ``scan_out`` is timed for a capture
 outside at the next rising edge of its clock in the table, with 1,111 ps
-left to the tester. The worst hold in shift is +5.3 ps at FF, from
-``scan_en[2]`` to an SE pin of table bank 6 (``so_top2``).
+left to the tester. The worst hold in shift is +10.1 ps at FF, on a chain
+step inside table bank 6, and the worst from a scan input is +21.1 ps at
+FF, from ``scan_in[38]`` into partition 3 (``so_top``).
+
+While the chains shift, the chip must not sample the block's functional
+outputs. The shift mode's false paths to those outputs rest on this. The
+block ignores its functional inputs while it shifts. The scan shift
+simulation with those inputs toggling between the shift edges compared
+27,428 bits on all 40 chains without a mismatch (own checks). In func and bist ``scan_out``
+carries no data. It is still timed there, against ``clk`` with 111 ps
+outside.
 
 Hand-off views
 --------------
@@ -541,7 +566,9 @@ Hand-off views
 ``make handoff`` writes the views of both levels into
 ``build/handoff/hillock_srs/`` and ``build/handoff/srs_partition/``, and a
 manifest with the size and hash of every file and the commit it was
-written from.
+written from. The hand-off of the clean sign-off run holds 42 files
+(876 MB) with every view written, at commit e294fb1, which changes only
+documents and records since 21ca4a8.
 
 .. list-table::
    :header-rows: 1
@@ -581,13 +608,20 @@ written from.
      - \-
      - the stitched chains and their lockup latches
 
+The timing models carry no derate of their own. The chip must time them
+with the constraints' 5% early and late derates, as the top's sign-off
+times the partition's view. So timed, the top's models lie within 1.02 ps
+(SS) and 0.83 ps (FF) of flat timing of the routed levels at every port,
+and the partition's within 0.33 ps. Without the derates the top's model
+reads up to 47.1 ps optimistic at SS.
+
 The table banks (``fakeregfile_128x64``) and calendar RAMs
 (``fakeram_256x64``) have a typical timing view only, which the
 constraints derate by 10%. Every figure that passes through them, the
 paths to and from the macros, power and drop, is an estimate. The timing
-models' error against flat timing of the routed levels is given in
-``runs/handoff.rst``, and the flat timing of both levels in
-``runs/flat_timing.rst``.
+models' error is given by class of path in the record Hand-off views,
+and the flat timing of both levels in the record Flat timing against the
+levels' sign-off.
 
 Open items and known limits
 ---------------------------
@@ -595,9 +629,10 @@ Open items and known limits
 * The plan first had every chain start and end in one shift clock. The
   top's group 1 holds about 430 flops more than its two chains' share, so
   the chains were balanced across the groups instead (the specification,
-  section Test). Six top chains cross shift groups through eight lockup
-  latches. The tester must keep the shift clocks' order and stagger, and
-  the chip's test tools must model the latches.
+  section Test). Six top chains cross shift groups, and one of them also
+  the fabric tree, through seven lockup latches. The tester must keep the
+  shift clocks' order and stagger, and the chip's test tools must model the
+  latches.
 * The macros' views are typical only, so timing through the macros, power
   and drop are estimates. The GDS has no layout for the macros.
 * Capture at speed on ``clk`` is not a signed-off mode. The shift mode leaves
@@ -608,15 +643,16 @@ Open items and known limits
 * The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal
   to the cells' pins, with the partitions taken as their pins.
 * The sign-off's DRC ran on 168 of the top's 840 windows and on 36 of the
-  partition's 153, and did not judge 235,693 markers at the top in 16 rules
-  that the kit's stock blocks also break (``so_top2``, ``so_partition``).
-* Flat timing of the partition alone read -26.7 ps in bist at SS on one
-  endpoint that the partition's sign-off passes with +57 ps, and the cause
-  was not found (``runs/signoff_top.rst``). The flat timing of the whole
-  top passes.
-* Some margins are thin: +5.3 ps of hold in shift at FF (``so_top2``),
-  and +2.9 ps of setup and +6.0 ps of hold in flat timing across both
-  levels (own checks).
+  partition's 153, and did not judge 232,023 markers at the top in 16 rules
+  and 21,210 in the partition in 12 rules that the kit's stock blocks also
+  break (``so_top``, ``so_partition``).
+* The partition's timing views read at most 3.0 ps optimistic against flat
+  timing at the partition pins, and the flat timing of the whole top passes
+  (own checks).
+* Some margins are thin: +26.6 ps of setup at SS and +10.1 ps of hold at
+  FF at the top (``so_top``), +12.4 ps of hold at FF in the partition
+  (``so_partition``), and +22.1 ps of hold across the partition pins in
+  flat timing (own checks).
 * The block has no scan compression. 32 copies bring 1,280 chains of up
   to 1,304 flops, and joining or compressing them is the chip's choice.
 * The partition registers' clock arrivals add the partition's own
@@ -625,6 +661,12 @@ Open items and known limits
 Runs
 ----
 
+Every figure above comes from the clean sign-off run, made by ``make
+signoff`` in a fresh checkout of commit 21ca4a8, and from the hand-off made
+after it in the same checkout. The folders are those of that checkout's
+``build``, except the clock insertion run, which read them from another
+checkout of the same commit.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 50 32
@@ -632,22 +674,26 @@ Runs
    * - run
      - what
      - folder, commit
-   * - route-t8
+   * - routed top
      - the routed top and its chain list
-     - ``build/hillock_srs``, 0b34a62
-   * - route-p3
-     - the routed partition and its timing views
-     - ``build/srs_partition``, 0b34a62
-   * - ``so_top2``
-     - sign-off of route-t8, SIGNOFF PASS
-     - ``build/so_top2``, e51e3d7
+     - ``build/hillock_srs``, 21ca4a8
+   * - routed partition
+     - the routed partition, its chain list and timing views
+     - ``build/srs_partition``, 21ca4a8
+   * - ``so_top``
+     - sign-off of the routed top, SIGNOFF PASS
+     - ``build/so_top``, 21ca4a8
    * - ``so_partition``
-     - sign-off of route-p3, SIGNOFF PASS
-     - ``build/so_partition``, e51e3d7
+     - sign-off of the routed partition, SIGNOFF PASS
+     - ``build/so_partition``, 21ca4a8
    * - own checks
-     - shift drop, scan shift, netlist BIST and flat timing on route-t8
-       and route-p3
-     - ``build/checks``, 0b34a62
+     - shift drop, scan shift, netlist BIST, view error and flat timing on
+       both routed levels
+     - ``build/checks``, 21ca4a8
    * - ``clock-insertion``
-     - clock insertion of route-t8 at SS, TT and FF
-     - ``build/h_integ/clock_insertion``, 2bc7f7f
+     - clock insertion of the routed top at SS, TT and FF, on the files
+       above
+     - ``build/h_refresh/clock_insertion``, 21ca4a8
+   * - hand-off
+     - ``make handoff`` and ``make handoff-check`` on the files above
+     - ``build/handoff``, ``build/h_handoff``, e294fb1

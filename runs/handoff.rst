@@ -80,7 +80,7 @@ Decisions
   carries their ``pg_pin`` groups and voltages.
 * The models carry no derate. They must be timed with the constraints'
   5% early and late derates, as the top's sign-off times the partition's
-  view. Without them the top's model reads up to 52 ps optimistic (see
+  view. Without them the top's model reads up to 47 ps optimistic (see
   Bad inputs).
 * The top's abstract closes M1 to M9 and the threshold-voltage layers over
   the whole outline, since each of them holds shapes somewhere in the
@@ -90,7 +90,7 @@ Decisions
 * The top has no supply ports of its own, since the bumps feed its M8 and
   M9 mesh from above. Its abstract takes the 26 M9 straps of each supply
   as the ``VDD`` and ``VSS`` pins. Left alone, the abstract writer listed
-  every shape of the grid, rails and vias included (6.3 MB).
+  every shape of the grid, rails and vias included.
 * The partition's models are written from the sign-off's extraction, not
   the flow's, so their figures differ slightly from the views that the top
   was built and signed off with.
@@ -113,19 +113,24 @@ The error is the model's slack less the flat slack, so a positive error is
 an optimistic model. It fails on a path that flat timing has and the model
 lacks, on a session that does not finish, and on any error above 3 ps.
 
-The tolerance of 3 ps is under half the top's smallest hold slack at
-sign-off (+5.3 ps at FF) and well under the 8 ps hold uncertainty of the
-block's constraints. The model's own error comes from looking its
-tables up between their slew and load points, which stays near 1 ps. A
-wrong arc (a lost derate, clock path or corner) shows in tens of ps.
+The tolerance of 3 ps is under a third of the top's smallest hold slack
+at sign-off (+10.1 ps at FF, ``so_top``) and well under the 8 ps hold
+uncertainty of the block's constraints. The model's own error comes from
+looking its tables up between their slew and load points, which stays near
+1 ps. A wrong arc (a lost derate, clock path or corner) shows in tens of
+ps.
 
-Run ``build/h_handoff/checks`` at commit ``2bc7f7f`` (dirty, the hand-off
-scripts not yet committed), with ``so_top2`` and ``so_partition``:
+The figures below are from the hand-off of the clean sign-off run. Its
+views and checks were written by ``make handoff`` and ``make
+handoff-check`` in the same checkout at commit e294fb1, which changes only
+documents and records since 21ca4a8, from that run's routed levels and its
+sign-off runs ``so_top`` and ``so_partition`` (both found unchanged by the
+hand-off). The checks are in ``build/h_handoff/checks``.
 
 .. code-block:: text
 
-   model against flat timing PASS: hillock_srs, worst +0.09 ps (hrdata[21] setup register FF), tolerance 3.0 ps, 10 s
-   model against flat timing PASS: srs_partition, worst +0.24 ps (cal_write[0] setup register SS), tolerance 3.0 ps, 3 s
+   model against flat timing PASS: hillock_srs, worst +0.05 ps (hrdata[5] setup register FF), tolerance 3.0 ps, 11 s
+   model against flat timing PASS: srs_partition, worst +0.20 ps (cal_write[0] setup register SS), tolerance 3.0 ps, 2 s
 
 .. list-table:: Error of the models in ps (model slack less flat slack)
    :header-rows: 1
@@ -140,49 +145,43 @@ scripts not yet committed), with ``so_top2`` and ``so_partition``:
      - largest magnitude
    * - hillock_srs
      - SS
-     - 1,202
-     - -0.01 to +0.01
-     - -1.03 to -0.28
-     - -0.67 to 0.00
-     - -0.64 to -0.22
-     - 1.03
+     - 1,282
+     - -0.04 to +0.01
+     - -1.02 to +0.05
+     - -0.77 to -0.05
+     - -0.21 to -0.04
+     - 1.02
    * - hillock_srs
      - FF
-     - 1,202
-     - -0.01 to +0.01
-     - -0.68 to +0.09
-     - -0.39 to 0.00
-     - -0.44 to -0.12
-     - 0.68
+     - 1,282
+     - -0.02 to +0.01
+     - -0.83 to +0.05
+     - -0.38 to 0.00
+     - -0.12 to -0.02
+     - 0.83
    * - srs_partition
      - SS
      - 654
      - -0.01 to +0.01
-     - -0.74 to +0.24
-     - -0.35 to -0.13
+     - -0.33 to +0.20
+     - -0.32 to -0.13
      - none
-     - 0.74
+     - 0.33
    * - srs_partition
      - FF
      - 654
-     - -0.01 to +0.01
-     - -0.39 to +0.08
-     - -0.16 to -0.02
+     - 0.00 to +0.01
+     - -0.25 to +0.06
+     - -0.16 to -0.03
      - none
-     - 0.39
+     - 0.25
 
-The median magnitude is 0.10 ps at SS and 0.04 ps at FF for the top, and
-95% of its paths are within 0.79 ps. Port-to-port paths are the top's
-``rst_n`` through the output registers' clears (134 outputs), which have
-no hold check since ``rst_n`` has none. No path was in the model alone.
-The TT models are not compared.
-
-With the constraints of commit ``baed7c7``, in which ``scan_out`` is timed
-in the functional mode, the top's SS and FF models written into
-``build/h_handoff/newsdc`` (commit ``91bd51c``, dirty) gave 1,282 paths and
-the same figures: SS from -1.06 to +0.01 ps, FF from -0.68 to +0.09 ps.
-That set is not a hand-off, since ``so_top2`` was run on the earlier
-constraints.
+The median magnitude is 0.08 ps at SS and 0.04 ps at FF for the top, and
+95% of its paths are within 0.84 ps at SS and 0.50 ps at FF. The top's
+1,282 paths include ``scan_out``, which the functional constraints time.
+Port-to-port paths are the top's ``rst_n`` through the output registers'
+clears (134 outputs), which have no hold check since ``rst_n`` has none.
+No path was in the model alone. The TT models are not compared.
 
 Abstract against GDS
 --------------------
@@ -206,8 +205,10 @@ Bad inputs
 ----------
 
 ``make handoff-check-fail`` runs each check on a bad input and passes when
-both fail. Both ran in ``build/h_handoff/checks/bad``; the model check on
-the models of ``build/h_handoff/newsdc``, at commit ``91bd51c`` (dirty).
+both fail. Both ran on the views of the clean sign-off run's hand-off, at
+commit e294fb1 with three threads, in 15 s, and gave ``hand-off checks on
+bad inputs: 2 of 2 failed``. Their results are in
+``build/h_refresh/handoff_bad/bad``.
 
 .. list-table::
    :header-rows: 1
@@ -219,37 +220,34 @@ the models of ``build/h_handoff/newsdc``, at commit ``91bd51c`` (dirty).
      - the model timed without the 5% derates
        (``tests/cases/handoff_no_derates.sdc``, model side only)
      - FAIL: 734 of 1,282 paths optimistic by more than 3 ps at each
-       corner, up to +52.4 ps at SS and +29.3 ps at FF (654 paths, up to
-       +39.6 ps, on the models of commit ``2bc7f7f``)
+       corner, up to +47.1 ps at SS and +27.0 ps at FF
    * - abstract against GDS
      - the top's abstract with pin ``hsel`` moved 0.5 um along its edge
      - FAIL: the pin's LEF shape off its GDS pin, and the GDS pin shape
        missing from the LEF
 
-A sign-off run that failed (``build/so_top``) left the top's models,
-parasitics, constraints and drop maps unwritten and listed in the
-manifest, and a pin line with a misspelt keyword stopped the abstract
-check.
+Before the clean run, a sign-off run of the top that had failed left the
+top's models, parasitics, constraints and drop maps unwritten and listed
+in the manifest, and a pin line with a misspelt keyword stopped the
+abstract check.
 
 Sizes and times
 ---------------
 
-The complete set at commit ``2bc7f7f`` held 42 files, 921 MB, most of it
-the GDS (161 MB for the top, 59 MB for the partition) and the SPEF (118 MB
-and 62 MB a corner). The models are 1.8 to 1.9 MB for the top and 0.8 to
-0.9 MB for the partition, the abstracts 98 kB and 54 kB. The whole
-``make handoff`` took 84 s, of which 56 s were the top's three models
-(1.5 GB each, four threads), and ``make handoff-check`` 18 s.
+The clean run's set at commit e294fb1 holds 42 files, 876 MB, with no
+view left unwritten. Most of it is the GDS (154 MB for the top, 59 MB for
+the partition) and the SPEF (103 MB and 62 MB a corner). The models are
+1.80 to 1.84 MB for the top and 0.84 to 0.91 MB for the partition, the
+abstracts 98 kB and 54 kB. The whole ``make handoff`` took 92 s, of which
+62 s were the top's three models (four threads), and ``make
+handoff-check`` about 20 s.
 
 Open
 ----
 
-* At commit ``baed7c7`` the top's functional and shift SDCs differ from
-  those of ``so_top2``, so ``make handoff`` writes the top's models,
-  parasitics, constraints and drop maps only after the top is signed off
-  on them again.
 * Both sides of the model check use the router's timer. How the models
   read in the sign-off's timer is not checked here.
-* The routed chain description agrees with the placed one that the scan
-  shift simulation used (chain, ports, length, latches, first and last
-  flop), but was not simulated itself.
+* The routed chain description of the top agrees with the placed one that
+  the scan shift simulation used (chain, ports, length, latches, first and
+  last flop, all eight chains of the clean run), but was not simulated
+  itself.

@@ -9,7 +9,7 @@ proc setting {name default} {
   return $default
 }
 set top_odb [setting TOP_ODB build/hillock_srs/final.odb]
-set top_spef [setting TOP_SPEF build/so_top2/parasitics/SS.spef]
+set top_spef [setting TOP_SPEF build/so_top/parasitics/SS.spef]
 set partition_dir [setting PARTITION_DIR build/srs_partition]
 set session_limit [setting SESSION_LIMIT 1800]
 set modes {func shift}
