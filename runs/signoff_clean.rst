@@ -126,3 +126,22 @@ Not checked
   RAMs and banks, so they are estimates.
 * The flat timing and view-error checks use the router's timer with the
   sign-off's reading of gates, not the sign-off's timer.
+
+Release 1.0
+-----------
+
+``signoff run --release`` ran on both levels in the same checkout, at
+commit e294fb1, which adds only the record and documents to 21ca4a8, on
+the clean run's layouts (``build/so_partition_release``,
+``build/so_top_release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS srs_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS hillock_srs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Nothing was open: ``signoff/pending`` is empty, and the record check
+found every main figure equal to ``runs/signoff.csv``. The hand-off views
+of release 1.0 were built from the same databases by ``make handoff`` at
+e294fb1 (``handoff.rst``).
