@@ -138,7 +138,7 @@ the clean run's layouts (``build/so_partition_release``,
 .. code-block:: text
 
    SIGNOFF PASS srs_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   PASS  record       18 of 18 items passed
+   PASS  record       17 of 17 items passed (partition), 18 of 18 (top)
    SIGNOFF PASS hillock_srs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Nothing was open: ``signoff/pending`` is empty, and the record check
