@@ -361,7 +361,8 @@ found more setup to mend at its ports: 1,815 more buffers and sizing
 cells, with its sign-off setup going from +40.5 to +51.1 ps and hold from
 +11.1 to +12.4 ps. In the top's shift ECO one
 end missed by 3.8 ps, and the repair at a margin of 0 also padded the ends
-that met narrowly: 1,277 cells. ``-hold_missed_only`` would leave those,
+that met narrowly: 1,277 cells. A repair of misses alone (the hook
+``hold_misses_only``) would leave those,
 but the sign-off reads hold up to 6 ps below the flow on some ends, so it
 was not tried in a full run. The block holds 48,761 + 4 x 32,625 = 179,261
 standard cells, ties included, with hold cells 5.97% of the top's cell
