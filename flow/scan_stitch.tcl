@@ -40,7 +40,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
-  dict lappend members $group [list $name $x $y $domain $group]
+  set root [[[$inst findITerm CLK] getNet] getName]
+  dict lappend members $group [list $name $x $y $domain $group $root]
 }
 
 # SYNCHRONIZER FIRST STAGES
@@ -79,9 +80,16 @@ proc is_first_stage {name} {
 }
 
 # ORDER BY LOCATION
-# A snake over an even number of bands along the long side of the flops'
-# box, so each chain starts and ends at the same end, the one nearer its
-# scan pins.
+# Before the tree, the CLK net of a flop is its clock root: the output of its
+# clock gate or the free clock. Hold repair after the tree pads nearly every
+# scan hop between two roots, so the flops of a root follow each other on a
+# chain. A root is taken as a snake over an even number of bands along the
+# long side of its flops' box, starting in the corner nearest the end of the
+# chain so far, and the roots follow in nearest-neighbour order from the
+# chain's scan input.
+# The flops of one gated root are spread thinly over a datapath's height. A
+# band as wide as sqrt(3 * area / flops) gives the shortest snake over
+# scattered flops, so the bands are never narrower than that.
 set band_width 4.0
 
 proc pin_location {port} {
@@ -90,7 +98,7 @@ proc pin_location {port} {
     [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-proc snake_order {flops pin} {
+proc snake_order {flops start} {
   global band_width
   if {[llength $flops] < 2} {
     return $flops
@@ -116,44 +124,70 @@ proc snake_order {flops pin} {
     set across_min $x_min
     set across_span [expr {$x_max - $x_min}]
   }
-  set start_low [expr {abs([lindex $pin [expr {$along - 1}]] - $low) <= abs([lindex $pin [expr {$along - 1}]] - $high)}]
-  set bands [expr {2 * max(1, round($across_span / (2.0 * $band_width)))}]
+  set start_along [lindex $start [expr {$along - 1}]]
+  set start_across [lindex $start [expr {$across - 1}]]
+  set start_low [expr {abs($start_along - $low) <= abs($start_along - $high)}]
+  set across_low [expr {$start_across - $across_min <= $across_min + $across_span - $start_across}]
+  set width [expr {max($band_width, sqrt(3.0 * ($high - $low) * $across_span / [llength $flops]))}]
+  set bands [expr {2 * max(1, round($across_span / (2.0 * $width)))}]
   set band_size [expr {max($across_span / $bands, 1e-3)}]
+  set in_band [dict create]
+  foreach flop $flops {
+    set index [expr {min($bands - 1, int(([lindex $flop $across] - $across_min) / $band_size))}]
+    if {!$across_low} {
+      set index [expr {$bands - 1 - $index}]
+    }
+    dict lappend in_band $index $flop
+  }
   set ordered {}
   for {set band 0} {$band < $bands} {incr band} {
-    set in_band {}
-    foreach flop $flops {
-      set index [expr {min($bands - 1, int(([lindex $flop $across] - $across_min) / $band_size))}]
-      if {$index == $band} {
-        lappend in_band $flop
-      }
+    if {![dict exists $in_band $band]} {
+      continue
     }
     set rising [expr {($band % 2 == 0) == $start_low}]
-    set sorted [lsort -real -index $along [expr {$rising ? "-increasing" : "-decreasing"}] $in_band]
-    lappend ordered {*}$sorted
+    lappend ordered {*}[lsort -real -index $along [expr {$rising ? "-increasing" : "-decreasing"}] [dict get $in_band $band]]
   }
   return $ordered
 }
 
-# Tail of a chain in nearest-neighbour order from its last own flop
-proc nearest_order {flops x y} {
-  set ordered {}
-  while {[llength $flops]} {
-    set best 0
-    set best_distance inf
-    set index 0
+proc distance {flop x y} {
+  return [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+}
+
+# Flops by clock root, in their given order
+proc root_sets {flops} {
+  set roots [dict create]
+  foreach flop $flops {
+    dict lappend roots [lindex $flop 5] $flop
+  }
+  return $roots
+}
+
+# The root whose nearest flop is nearest to (x, y)
+proc nearest_root {roots x y} {
+  set best {}
+  set best_distance inf
+  dict for {root flops} $roots {
     foreach flop $flops {
-      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
+      set d [distance $flop $x $y]
+      if {$d < $best_distance} {
+        set best $root
+        set best_distance $d
       }
-      incr index
     }
-    set flop [lindex $flops $best]
-    lappend ordered $flop
-    set flops [lreplace $flops $best $best]
-    lassign [lrange $flop 1 2] x y
+  }
+  return $best
+}
+
+proc root_order {flops x y} {
+  set roots [root_sets $flops]
+  set ordered {}
+  while {[dict size $roots]} {
+    set root [nearest_root $roots $x $y]
+    set snake [snake_order [dict get $roots $root] [list $x $y]]
+    dict unset roots $root
+    lappend ordered {*}$snake
+    lassign [lrange [lindex $snake end] 1 2] x y
   }
   return $ordered
 }
@@ -186,6 +220,7 @@ set stitch_order [lmap entry [lsort -integer -decreasing -index 1 $ranked] {lind
 # STITCH
 set report [open $report_dir/scan_chains.rpt w]
 set lockups 0
+set cut_roots [dict create]
 foreach group $stitch_order {
   set flops [dict get $members $group]
   set chains {}
@@ -200,10 +235,19 @@ foreach group $stitch_order {
 
   # Split what the group keeps into chains of their share less an equal part
   # of what the group lacks, one functional tree after the other and each
-  # west to east. A split by place alone once left a chain with fifteen
-  # fabric flops, all synchronizer first stages, from which no latch may
-  # lead into the core tree.
-  set flops [lsort -index 3 [lsort -real -index 1 $flops]]
+  # west to east by the centre of each root, so that only a root on which a
+  # share ends is on two chains. A split by place alone once left a chain
+  # with fifteen fabric flops, all synchronizer first stages, from which no
+  # latch may lead into the core tree.
+  set ranked {}
+  dict for {root subset} [root_sets $flops] {
+    set centre [expr {[tcl::mathop::+ {*}[lmap flop $subset {lindex $flop 1}]] / [llength $subset]}]
+    lappend ranked [list [lindex $subset 0 3] $centre [lsort -real -index 1 $subset]]
+  }
+  set flops {}
+  foreach entry [lsort -index 0 [lsort -real -index 1 $ranked]] {
+    lappend flops {*}[lindex $entry 2]
+  }
   set total [llength $flops]
   set parts [llength $chains]
   set lacking [expr {-$total}]
@@ -224,12 +268,16 @@ foreach group $stitch_order {
     # One functional tree after the other, so a chain crosses trees at most
     # once: core first, unless the chain would then end on a synchronizer's
     # first stage.
-    set pin [pin_location "scan_in\[$chain\]"]
+    lassign [pin_location "scan_in\[$chain\]"] pin_x pin_y
     foreach trees {{core fabric} {fabric core}} {
       set order {}
+      lassign [list $pin_x $pin_y] x y
       foreach domain $trees {
         set subset [lsearch -all -inline -exact -index 3 $part $domain]
-        lappend order {*}[snake_order $subset $pin]
+        lappend order {*}[root_order $subset $x $y]
+        if {[llength $order]} {
+          lassign [lrange [lindex $order end] 1 2] x y
+        }
       }
       if {![is_first_stage [lindex $order end 0]]} {
         break
@@ -237,21 +285,49 @@ foreach group $stitch_order {
     }
 
     # TAIL
-    # The donor's flops nearest to the chain's last own flop.
+    # Whole roots of the donor, nearest first from the chain's last own flop,
+    # and the flops of the last root nearest to the end so far. A root that
+    # an earlier tail cut is passed over unless it fits whole, so that it is
+    # cut only once.
     if {$short > 0} {
       set donor [dict get $tail_sources $group]
+      if {[llength [dict get $members $donor]] < $short} {
+        error "shift group $donor has [llength [dict get $members $donor]] flops left for a tail of $short on chain $chain"
+      }
       lassign [lrange [lindex $order end] 1 2] x y
-      set pool {}
-      foreach flop [dict get $members $donor] {
-        lappend pool [list [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}] $flop]
+      set roots [root_sets [dict get $members $donor]]
+      set candidates $roots
+      set tail {}
+      set need $short
+      while {$need > 0} {
+        if {![dict size $candidates]} {
+          set candidates $roots
+          set cut_roots {}
+        }
+        set root [nearest_root $candidates $x $y]
+        set subset [dict get $roots $root]
+        if {[llength $subset] > $need && [dict exists $cut_roots $root]} {
+          dict unset candidates $root
+          continue
+        }
+        if {[llength $subset] > $need} {
+          set pool [lsort -real -index 0 [lmap flop $subset {list [distance $flop $x $y] $flop}]]
+          set taken [lmap entry [lrange $pool 0 [expr {$need - 1}]] {lindex $entry 1}]
+          dict set roots $root [lmap entry [lrange $pool $need end] {lindex $entry 1}]
+          dict set cut_roots $root 1
+        } else {
+          set taken $subset
+          dict unset roots $root
+        }
+        dict unset candidates $root
+        set taken [snake_order $taken [list $x $y]]
+        lappend tail {*}$taken
+        incr need -[llength $taken]
+        lassign [lrange [lindex $taken end] 1 2] x y
       }
-      set pool [lsort -real -index 0 $pool]
-      if {[llength $pool] < $short} {
-        error "shift group $donor has [llength $pool] flops left for a tail of $short on chain $chain"
-      }
-      set tail [lmap entry [lrange $pool 0 [expr {$short - 1}]] {lindex $entry 1}]
-      dict set members $donor [lmap entry [lrange $pool $short end] {lindex $entry 1}]
-      lappend order {*}[nearest_order $tail $x $y]
+      dict set members $donor [concat {*}[dict values $roots]]
+      lappend order {*}[lsearch -all -inline -exact -index 3 $tail core] \
+        {*}[lsearch -all -inline -exact -index 3 $tail fabric]
     }
 
     # A first stage still at the end moves back within its group and tree.
