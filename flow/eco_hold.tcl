@@ -4,14 +4,15 @@ load_step $::env(ECO_FROM)
 set block [ord::get_db_block]
 regexp {_([a-z]+)\.sdc$} $::env(FLOW_SDC) -> mode
 
-# HOLD ON THE ROUTED TOP
-# Hold is repaired once more on the extracted routes, at both corners, in
-# the functional mode and then in shift, and only the nets of new or moved
-# cells are routed again. The timer sees an extraction only once it is read
-# back as SPEF. The budgets of the ports count from a reference register
-# that the constraints pick as they are read, so the corners and the
-# parasitics come first and the pick rests on the arrivals that the
-# sign-off times.
+# HOLD ON THE ROUTES
+# Hold is repaired once more on the extracted routes, at both corners, and
+# only the nets of new or moved cells are routed again: at the top in the
+# functional mode and then in shift, in a partition once, since its
+# functional constraints time the scan inputs too. The timer sees an
+# extraction only once it is read back as SPEF. The budgets of the ports
+# count from a reference register that the constraints pick as they are
+# read, so the corners and the parasitics come first and the pick rests on
+# the arrivals that the sign-off times.
 proc time_extracted_routes {name} {
   global platform_dir build_dir
   set spef $build_dir/$name.eco.spef
@@ -31,15 +32,35 @@ tee -file $report -append {report_worst_slack -min -digits 1}
 tee -file $report -append {report_tns -min -digits 1}
 
 # REPAIR
-# This session times hold as the sign-off does, so the repair aims at 0 ps
-# and the sign-off's own 8 ps of hold uncertainty stays in the constraints.
-# The repair leaves every end it pads well above its aim.
+# This session times hold as the sign-off does, within a few picoseconds per
+# end: flow less sign-off at FF, -5.9 to +4.6 ps at the top in shift (scan
+# enable hold record) and -3.9 to +4.2 ps in the partition. The repair aims
+# at the level's hold floor (10 ps at the top, 12 ps in the partition) plus
+# that gap, and mends only the ends below it: padding the ends that met it
+# as well took 1,277 cells at the top for one end at -3.8 ps.
+if {$level eq "hillock_srs"} {
+  set hold_floor 10.0
+  set flow_gap 4.6
+} else {
+  set hold_floor 12.0
+  set flow_gap 4.2
+}
+
+# Ends at a partition's pins are timed on its views, which read hold up to
+# 3 ps better than flat timing (view error check), so the partitions'
+# clocks get that much more hold uncertainty here.
+set view_error 3.0
+set partition_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == srs_partition" *] -filter "name == clk"]
+if {[llength $partition_clocks]} {
+  set_clock_uncertainty -hold [expr {8.0 + $view_error}] $partition_clocks
+}
+
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
-repair_hold 0
+repair_hold [expr {$hold_floor + $flow_gap}] {*}[hold_misses_only]
 detailed_placement
 
 # Wires of every net on a new or moved cell are redone.
@@ -71,7 +92,7 @@ global_route -end_incremental
 global_connect
 
 # DETAILED ROUTE
-set top_layer M7
+set top_layer [expr {$level eq "hillock_srs" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
 check_routed_wires

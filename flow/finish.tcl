@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/closing.tcl
-# The top's hold ECO on its routes comes before the fill.
-load_step [expr {$level eq "hillock_srs" ? "eco" : "routed"}]
+# The hold ECO on the routes comes before the fill.
+load_step eco
 read_closing_constraints
 set report $report_dir/final.rpt
 file delete $report

@@ -87,9 +87,9 @@ $(eval $(call content_stamp,$(PARTITION_DIR)/cts.stamp,\
   $(CTS_SCRIPTS)))
 $(eval $(call content_stamp,$(PARTITION_DIR)/route.stamp,\
   $(PARTITION_DIR)/repaired.odb $(wildcard constraints/srs_partition_*.sdc) $(FLOW_COMMON) \
-  $(ROUTE_SCRIPTS)))
+  $(ROUTE_SCRIPTS) flow/eco_hold.tcl))
 $(eval $(call content_stamp,$(PARTITION_DIR)/finish.stamp,\
-  $(PARTITION_DIR)/routed.odb $(wildcard constraints/srs_partition_*.sdc) $(FLOW_COMMON) \
+  $(PARTITION_DIR)/eco.odb $(wildcard constraints/srs_partition_*.sdc) $(FLOW_COMMON) \
   $(FINISH_SCRIPTS)))
 $(eval $(call content_stamp,$(PARTITION_DIR)/gds.stamp,\
   $(PARTITION_DIR)/final.def flow/gds.py flow/flow.mk))
@@ -116,9 +116,16 @@ $(PARTITION_DIR)/repaired.odb: $(PARTITION_DIR)/cts.stamp
 	$(call layout_step,srs_partition,flow/cts.tcl)
 	$(call layout_step,srs_partition,flow/repair_timing.tcl)
 
+# The hold ECO on the routes runs once, in the functional mode, whose
+# constraints time the scan inputs as well.
+ECO_PARTITION := FLOW_SDC=constraints/srs_partition_func.sdc ECO_FROM=routed ECO_TO=eco
+
 $(PARTITION_DIR)/routed.odb: $(PARTITION_DIR)/route.stamp
 	$(call layout_step,srs_partition,flow/global_route.tcl)
 	$(call layout_step,srs_partition,flow/detail_route.tcl)
+	$(call layout_step,srs_partition,flow/eco_hold.tcl,$(ECO_PARTITION))
+
+$(PARTITION_DIR)/eco.odb: $(PARTITION_DIR)/routed.odb
 
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/finish.stamp
 	$(call layout_step,srs_partition,flow/finish.tcl)
@@ -238,7 +245,7 @@ power-sources: $(TOP_DIR)/final.odb scripts/power_sources.py
 # Cells and area of each kind at every checkpoint of a level, in stage
 # order, from synthesis to the final database: build/<level>/reports/cell_growth.tsv.
 GROWTH_STAGES_srs_partition := synth floorplan pdn scan_swap global_place scan_stitch placed cts \
-  repaired global_route routed final
+  repaired global_route routed eco final
 GROWTH_STAGES_hillock_srs := synth floorplan pdn scan_swap global_place scan_stitch placed cts \
   repaired repaired_shift global_route routed eco_func eco final
 

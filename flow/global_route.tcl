@@ -23,19 +23,14 @@ tee -file $report -append {report_worst_slack -min -digits 1}
 
 # REPAIR ON ROUTES
 # Setup and hold once more on the routed estimates, at both corners, and
-# the routes of the cells that moved are redone. The partition keeps 15 ps
-# of hold for the top's flat timing. At the top only the ends that miss
+# the routes of the cells that moved are redone. Only the ends that miss
 # 5 ps are mended: padding the ends that met it as well took 5,163 hold
-# cells here, 4,260 of them before scan inputs, and the hold ECO on the
-# extracted routes settles the rest.
+# cells at the top, 4,260 of them before scan inputs, and the hold ECO on
+# the extracted routes settles the rest at each level.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-if {$level eq "hillock_srs"} {
-  repair_hold 5 {*}[hold_misses_only]
-} else {
-  repair_hold 15
-}
+repair_hold 5 {*}[hold_misses_only]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_global_route.rpt
 global_connect
