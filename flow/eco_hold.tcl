@@ -47,9 +47,9 @@ if {$level eq "hillock_srs"} {
 }
 
 # Ends at a partition's pins are timed on its views, which read hold up to
-# 3 ps better than flat timing (view error check), so the partitions'
+# 4 ps better than flat timing (view error check), so the partitions'
 # clocks get that much more hold uncertainty here.
-set view_error 3.0
+set view_error 4.0
 set partition_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == srs_partition" *] -filter "name == clk"]
 if {[llength $partition_clocks]} {
   set_clock_uncertainty -hold [expr {8.0 + $view_error}] $partition_clocks
