@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-load_step scan_stitch
+load_step spares
 read_flow_constraints
 
 # REPAIR AND LEGALIZE

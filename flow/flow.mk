@@ -61,7 +61,7 @@ endef
 
 FLOW_COMMON := flow/flow.mk flow/setup.tcl $(PNR_HOOKS)
 FLOORPLAN_SCRIPTS = flow/floorplan_$(1).tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/picture.tcl \
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/detail_place.tcl flow/picture.tcl \
   flow/ir_estimate.tcl scripts/chains.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/repair_timing.tcl flow/closing.tcl
 TOP_CTS_SCRIPTS := flow/top_cts.tcl flow/repair_timing.tcl flow/repair_shift.tcl flow/closing.tcl
@@ -105,6 +105,7 @@ $(PARTITION_DIR)/scan_swap.odb: $(PARTITION_DIR)/floorplan.stamp
 $(PARTITION_DIR)/placed.odb: $(PARTITION_DIR)/place.stamp
 	$(call layout_step,srs_partition,flow/place.tcl)
 	$(call layout_step,srs_partition,flow/scan_stitch.tcl)
+	$(call layout_step,srs_partition,flow/spares.tcl)
 	$(call layout_step,srs_partition,flow/detail_place.tcl)
 	$(call layout_step,srs_partition,scripts/chains.tcl)
 	$(call layout_step,srs_partition,flow/ir_estimate.tcl,CORNER=TT)
@@ -177,6 +178,7 @@ $(TOP_DIR)/scan_swap.odb: $(TOP_DIR)/floorplan.stamp
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(call layout_step,hillock_srs,flow/place.tcl)
 	$(call layout_step,hillock_srs,flow/scan_stitch.tcl)
+	$(call layout_step,hillock_srs,flow/spares.tcl)
 	$(call layout_step,hillock_srs,flow/detail_place.tcl)
 	$(call layout_step,hillock_srs,scripts/chains.tcl)
 	$(call layout_step,hillock_srs,flow/ir_estimate.tcl,CORNER=TT)
@@ -244,9 +246,9 @@ power-sources: $(TOP_DIR)/final.odb scripts/power_sources.py
 # CELL GROWTH
 # Cells and area of each kind at every checkpoint of a level, in stage
 # order, from synthesis to the final database: build/<level>/reports/cell_growth.tsv.
-GROWTH_STAGES_srs_partition := synth floorplan pdn scan_swap global_place scan_stitch placed cts \
+GROWTH_STAGES_srs_partition := synth floorplan pdn scan_swap global_place scan_stitch spares placed cts \
   repaired global_route routed eco final
-GROWTH_STAGES_hillock_srs := synth floorplan pdn scan_swap global_place scan_stitch placed cts \
+GROWTH_STAGES_hillock_srs := synth floorplan pdn scan_swap global_place scan_stitch spares placed cts \
   repaired repaired_shift global_route routed eco_func eco final
 
 define growth_table

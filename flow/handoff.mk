@@ -32,7 +32,7 @@ endef
 define handoff_level
 $(1)_OUT := $(HANDOFF_DIR)/$(1)
 $(1)_SIGNOFF = $(call handoff_signoff,$(1))
-$(1)_VIEWS := gds lef models netlists spef sdc ir chains
+$(1)_VIEWS := gds lef models netlists spef sdc ir chains spares
 
 .PHONY: handoff-$(1)-source $$(addprefix handoff-$(1)-,$$($(1)_VIEWS))
 
@@ -99,6 +99,12 @@ handoff-$(1)-chains:
 	  OUT_DIR=$$($(1)_OUT) PARTITION_CHAINS=$(HANDOFF_DIR)/srs_partition/scan_chains.tsv)
 	@tail -1 $(HANDOFF_SCRATCH)/$(1)/chains.log
 
+# Every spare cell with its place and cluster, for metal-only ECOs.
+handoff-$(1)-spares:
+	@mkdir -p $$($(1)_OUT)
+	$$(call handoff_session,$(1),scripts/spare_list.tcl,spares,OUT=$$($(1)_OUT)/$(1)_spares.tsv)
+	@tail -1 $(HANDOFF_SCRATCH)/$(1)/spares.log
+
 $(HANDOFF_SCRATCH)/$(1)/$(1)_model.sdc: $$(wildcard constraints/$(1)_*.sdc) scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff_sdc.py --no-driving-cells constraints/$(1)_func.sdc $$@
@@ -135,6 +141,18 @@ $(CHECKS_DIR)/srs_partition/shift_ir/ir_VDD.csv:
 	$(MAKE) --no-print-directory shift-ir-partition
 $(CHECKS_DIR)/hillock_srs/shift_ir/ir_VDD.csv:
 	$(MAKE) --no-print-directory shift-ir-top
+
+# SPARE LISTS
+# The spare cells of each level from its final database, in
+# build/<level>/spares.tsv.
+.PHONY: spares spares-partition spares-top
+spares: spares-partition spares-top
+spares-partition: $(PARTITION_DIR)/spares.tsv
+spares-top: $(TOP_DIR)/spares.tsv
+
+build/%/spares.tsv: build/%/final.odb scripts/spare_list.tcl
+	$(call layout_step,$*,scripts/spare_list.tcl)
+	@tail -1 build/$*/logs/spare_list.log
 
 # HAND-OFF
 # Every view of both levels, even after one has failed; the manifest lists

@@ -22,6 +22,8 @@ write_timing_model -library_name $name $build_dir/$name.lib
 # registers' clock: the mean arrival at the registers, which the port
 # budgets count from. Each arrival is taken midway between early and late,
 # as the budgets take it, and the RAMs' clock pins are given beside it.
+# Only the registers on clk count: a spare flop's clock pin is tied and has
+# no arrival.
 set report $report_dir/clock_insertion_[string tolower $corner].rpt
 if {!$routed} {
   set file [open $report w]
@@ -30,7 +32,7 @@ if {!$routed} {
 } else {
   set arrivals {}
   set rams {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
     set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {$cell in $macro_cells} {

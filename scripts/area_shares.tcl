@@ -23,19 +23,28 @@ read_def $def
 # SHARES
 # Standard cells are the logic cells of the level: macros, partitions, taps,
 # fillers and decaps are left out. A hold buffer is a cell that the repair
-# named hold*, or any cell of the kit's hold buffers (HB*).
+# named hold*, or any cell of the kit's hold buffers (HB*). Spare cells
+# (spare_<cluster>_*, their ties too) are counted apart and in neither
+# share, so that they change neither figure.
 set cells 0
 set cell_area 0.0
+set spare_cells 0
+set spare_area 0.0
 set hold_cells 0
 set hold_area 0.0
 set repair_area 0.0
 set slvt_cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+  if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
-  set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
@@ -63,10 +72,11 @@ puts $file [format "  named hold*\t\t%.1f um2\t%.2f%% of cell area" $repair_area
 puts $file [format "  other HB*\t\t%.1f um2\t%.2f%% of cell area" [expr {$hold_area - $repair_area}] \
   [expr {$hold_pct - $repair_pct}]]
 puts $file [format "SLVT cells\t%d\t\t%.2f%% of cells" $slvt_cells $slvt_pct]
+puts $file [format "spare cells\t%d\t%.1f um2\tin neither share" $spare_cells $spare_area]
 close $file
 
-set figure [format "hold buffers %.2f%% of %.0f um2 (limit %.0f%%), SLVT %.2f%% of %d cells (limit %.0f%%)" \
-  $hold_pct $cell_area $hold_limit_pct $slvt_pct $cells $slvt_limit_pct]
+set figure [format "hold buffers %.2f%% of %.0f um2 (limit %.0f%%), SLVT %.2f%% of %d cells (limit %.0f%%), %d spares apart" \
+  $hold_pct $cell_area $hold_limit_pct $slvt_pct $cells $slvt_limit_pct $spare_cells]
 if {$hold_pct >= $hold_limit_pct || $slvt_pct > $slvt_limit_pct} {
   verdict "$check FAIL: $level, $figure"
 }

@@ -20,9 +20,10 @@ if {$stage eq "synth"} {
 }
 
 # KINDS
-# Ties and physical-only cells by their LEF class, the rest by the names
-# that the steps give their cells. What keeps a netlist name is synthesis'
-# logic, the scan flops swapped under their own names included.
+# Spares by their names, ties among them. Other ties and physical-only
+# cells by their LEF class, the rest by the names that the steps give their
+# cells. What keeps a netlist name is synthesis' logic, the scan flops
+# swapped under their own names included.
 set name_kinds {
   {^scan_lockup_}                          lockup
   {^scan_out_buffer_}                      scan_out_buffer
@@ -34,10 +35,13 @@ set name_kinds {
   {^hold_enable_}                          enable_hold_eco
 }
 set kinds {synthesis lockup scan_out_buffer port_buffer clock_tree design_repair setup_repair
-  hold_repair enable_hold_eco tie tap fill other_physical}
+  hold_repair enable_hold_eco spare tie tap fill other_physical}
 
 proc cell_kind {inst} {
   global name_kinds
+  if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+    return spare
+  }
   set type [[$inst getMaster] getType]
   switch -- $type {
     CORE_TIEHIGH - CORE_TIELOW {return tie}

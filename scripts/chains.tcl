@@ -90,6 +90,58 @@ foreach chain $own_chains {
   dict set chains $chain [trace_chain $chain]
 }
 
+# FLOPS OFF THE CHAINS
+# A flop on no chain must be a spare (spare_<cluster>_<n>), or take its
+# reset from the logic, as the reset synchronizers do: no scan flop of the
+# kit has one. An unused spare, whose D is tied, has its clock tied too. One
+# that an ECO took keeps its name and stays off the chains.
+proc tie_driver {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+set on_chain [dict create]
+dict for {chain trace} $chains {
+  foreach flop [dict get $trace flops] {
+    dict set on_chain $flop $chain
+  }
+}
+set spare_flops {}
+set reset_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {![regexp {^(ASYNC_)?(DFF|SDF)} [$master getName]] || [dict exists $on_chain $name]} {
+    continue
+  }
+  if {[regexp {^spare_[0-9]+_} $name]} {
+    if {[tie_driver [[$inst findITerm CLK] getNet]] eq {} && [tie_driver [[$inst findITerm D] getNet]] ne {}} {
+      error "spare flop $name is clocked but unused, its clock pin must be tied"
+    }
+    lappend spare_flops $name
+    continue
+  }
+  set reset_from_logic 0
+  foreach pin {RESETN SETN RESET SET} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [tie_driver [$iterm getNet]] eq {}} {
+      set reset_from_logic 1
+    }
+  }
+  if {!$reset_from_logic} {
+    error "flop $name is on no chain"
+  }
+  lappend reset_flops $name
+}
+puts "flops off the chains: [llength $spare_flops] spares, [llength $reset_flops] with a reset from the logic"
+
 if {![info exists chain_file]} {
   set chain_file $build_dir/chains.tsv
 }

@@ -545,6 +545,7 @@ if {[catch {source [file dirname [info script]]/chains.tcl} message]} {
   figure chains [dict size $chains]
   figure chain_lengths [join $lengths /]
   figure lockup_latches $latch_count
+  figure flops_off_chains "[llength $spare_flops] spare, [llength $reset_flops] with a reset from the logic"
   if {[dict size $chains] != 8} {
     miss "[dict size $chains] chains, not 8"
   }
@@ -580,6 +581,62 @@ if {[catch {source [file dirname [info script]]/chains.tcl} message]} {
       }
     }
   }
+}
+
+# SPARES
+# Every spare cell is dont_touch. An unused one drives no net and has each
+# input on a tie of its own cluster. One that an ECO took drives a net and
+# has no open input.
+set spare_cells 0
+set used_spares 0
+set spare_clusters [dict create]
+foreach inst $insts {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+    continue
+  }
+  incr spare_cells
+  dict incr spare_clusters $cluster
+  if {![$inst isDoNotTouch]} {
+    miss "spare [$inst getName] is not dont_touch"
+  }
+  if {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+    continue
+  }
+  set used 0
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set used 1
+    }
+  }
+  incr used_spares $used
+  foreach iterm $inputs {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    set tie {}
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+          set tie [[$other getInst] getName]
+        }
+      }
+    }
+    if {$net eq "NULL"} {
+      miss "spare [$inst getName] has $pin open"
+    } elseif {!$used && ![regexp "^spare_${cluster}_tie_" $tie]} {
+      miss "spare [$inst getName] is unused and has $pin on [$net getName], not on a tie of its cluster"
+    }
+  }
+}
+figure spare_cells "$spare_cells in [dict size $spare_clusters] clusters, $used_spares used"
+if {$spare_cells == 0} {
+  miss "no spare cells"
 }
 
 # VERDICT

@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 # hold cells and inverters: SI of a flop, D of a lockup latch, a block's scan
 # input or a scan output port (functional outputs that share a flop's QN
 # are passed over). Timing repair took some chains through
-# inverters, so each load comes with the number of them on its way.
+# inverters, so each load comes with the number of them on its way. It
+# also puts clock inverters (CKINVDC) into the scan enable trees.
 proc scan_loads {net} {
   set found {}
   set pending [list [list $net 0]]
@@ -27,10 +28,10 @@ proc scan_loads {net} {
         lappend found [list flop $inst $inverters]
       } elseif {$pin eq "D" && [regexp {^DLL} $master]} {
         lappend found [list latch $inst $inverters]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set output [$inst getFirstOutput]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [list [$output getNet] [expr {$inverters + [string match INV* $master]}]]
+          lappend pending [list [$output getNet] [expr {$inverters + [regexp {^(INV|CKINV)} $master]}]]
         }
       } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         lappend found [list block $iterm $inverters]
@@ -59,7 +60,7 @@ proc driving_port {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
       return {}
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -190,6 +191,7 @@ set chains [open $out_dir/scan_chains.tsv.new w]
 set lockups [open $out_dir/scan_lockups.tsv.new w]
 puts $chains [join {chain level shift_clock scan_en scan_in scan_out length lockup_latches first last polarity} "\t"]
 puts $lockups [join {chain latch flops_before from_clock to_clock from_tree to_tree} "\t"]
+set stitched [dict create]
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
   expr {[string match scan_in* [$bterm getName]] ? [$bterm getName] : [continue]}}]]
 foreach port $ports {
@@ -209,6 +211,7 @@ foreach port $ports {
     lassign $step kind object output
     switch $kind {
       flop {
+        dict set stitched [$object getName] 1
         set name [string map {\\ {}} [$object getName]]
         set clock [shift_clock $name]
         set tree [functional_tree $name]
@@ -274,6 +277,50 @@ foreach port $ports {
 }
 close $chains
 close $lockups
+
+# FLOPS OFF THE CHAINS
+# Spares (spare_<cluster>_<n>, clock tied while D is) and flops with a
+# reset from the logic, which no scan flop has. Any other flop on no chain
+# is an error.
+proc tie_driver {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+set spare_flops 0
+set reset_flops 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(ASYNC_)?(DFF|SDF)} [[$inst getMaster] getName]] || [dict exists $stitched $name]} {
+    continue
+  }
+  if {[regexp {^spare_[0-9]+_} $name]} {
+    if {[tie_driver [[$inst findITerm CLK] getNet]] eq {} && [tie_driver [[$inst findITerm D] getNet]] ne {}} {
+      error "spare flop $name is clocked but unused, its clock pin must be tied"
+    }
+    incr spare_flops
+    continue
+  }
+  set reset_from_logic 0
+  foreach pin {RESETN SETN RESET SET} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [tie_driver [$iterm getNet]] eq {}} {
+      set reset_from_logic 1
+    }
+  }
+  if {!$reset_from_logic} {
+    error "flop $name is on no chain"
+  }
+  incr reset_flops
+}
+
 file rename -force $out_dir/scan_chains.tsv.new $out_dir/scan_chains.tsv
 file rename -force $out_dir/scan_lockups.tsv.new $out_dir/scan_lockups.tsv
-puts "[llength $ports] chains traced"
+puts "[llength $ports] chains traced, off them $spare_flops spare flops and $reset_flops with a reset from the logic"
