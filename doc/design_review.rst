@@ -4,7 +4,8 @@ Design review
 The findings R1 to R14 come from a review of the plan against the
 requirements before any design work. Each was shown with a failing case,
 and the plan was fixed. A second review of the plan gave the cases S1 to
-S6. The last column
+S6, and the review of the plan for release 1.1 (area recovery and spare
+cells) gave P1 to P5. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers
 each row.
 
@@ -117,3 +118,28 @@ each row.
      - serious
      - A start first lowers both readies and waits 24 cycles, then is taken only if every stage from the skid buffer to the calendars is empty.
      - ``bist`` run
+   * - P1
+     - The floors of release 1.1 stand just below 1.0's figures (top hold +10 ps against +10.1, partition hold +12 against +12.4, top setup +25 against +26.6), and the flow reads hold up to 4.6 ps better than the sign-off on some ends. A recovery that keeps the flow's old aims can cross a floor that only the sign-off shows.
+     - serious
+     - Every repair that the recovery changed aims at the floor plus the measured gap, and each change was judged by the sign-off's timing on its routed databases before the clean run. The release's figures stand against each floor in the README.
+     - recover runs (``runs/area_recovery.rst``); the clean run of release 1.1
+   * - P2
+     - A shift ECO that mends only misses at the flow's 0 ps leaves ends that the sign-off reads up to 4.6 ps worse, below 0 ps, and one that pads every narrow end spends 1,277 cells on one miss.
+     - serious
+     - The ECO mends only ends below the floor plus the gap (10 + 4.6 ps at the top, 12 + 4.2 ps in the partition), and the partitions' clocks take 4 ps more hold uncertainty for the views' error.
+     - recover-t1 and recover-3 (sign-off hold +10.8 and +11.7 ps); the clean run of release 1.1
+   * - P3
+     - In shift the functional outputs are a false path with no proof or assertion at the block. A receiver on the chip that samples them while the chains shift takes garbage.
+     - moderate
+     - None at the block, as in 1.0: timing them cost hold cells that broke the electrical limits and a functional setup path (``runs/exceptions.rst``). The integration notes ask the chip to keep those receivers in shift, and the README lists it open.
+     - not covered at the block
+   * - P4
+     - An order of the chains set after placement, for example by a stitch after the tree, leaves ``chains.tsv``, the floorplan check's scan rules, the scan shift simulation, the shift-mode drop activity and the chain description on another order than the netlist.
+     - serious
+     - The order is set once, by the stitch after global placement, ordered by clock root. Every one of these reads that database or a later one of the same order, and the scan shift simulation and the chain description trace the routed netlist.
+     - floorplan checks (CI); scan shift simulation and chain description of the clean run of release 1.1
+   * - P5
+     - A spare flop kept from repair (dont_touch) with its clock pin on a clock net stops the tree builder, and one that the tree takes loads and skews a leaf in all 32 copies.
+     - serious
+     - The spare flops' clock pins are tied low, so the tree does not see them. An ECO that takes one connects its clock to the nearest leaf net and checks that leaf's hold and skew again.
+     - the clean run of release 1.1 (tree, structure and clocks checks)

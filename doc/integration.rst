@@ -560,6 +560,46 @@ simulation with those inputs toggling between the shift edges compared
 carries no data. It is still timed there, against ``clk`` with 111 ps
 outside.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry clusters of spare cells: inverters, buffers, NAND2,
+NOR2, AOI21, OAI21, AOI22, an AO22 that serves as a 2:1 multiplexer, and
+two resettable flops without scan (``DFFASRHQNx1``). There are 18
+clusters (306 cells) in each partition and 26 (442 cells) along the top's
+spine, so that every point where cells stand in a partition and in the
+spine is within about 20 um of one (the specification, Spare cells). The
+hand-off's spare list (``<level>_spares.tsv``, also written by ``make
+spares-partition`` and ``make spares-top`` into the level's build folder)
+gives each spare's name, cell, place, cluster and whether it is free or
+used, from the final database.
+
+An ECO that changes only the metal takes the nearest free spares from the
+list and does the following:
+
+- It clears dont_touch on each spare it takes and on that cluster's tie
+  nets, since the database refuses to disconnect a pin of either.
+- It moves the inputs from the ties to the logic nets and connects the
+  output to the net it drives. Unused inputs stay on the ties.
+- For a multiplexer it joins the select to one inverter's input and to
+  A1 of the AO22, the inverter's output to B1, and the data to A2 (select
+  high) and B2 (select low).
+- For a flop it connects ``CLK`` to the nearest leaf net of the clock
+  tree, and leaves ``RESETN`` and ``SETN`` tied high unless the logic
+  needs a reset. The flop stays off the scan chains.
+- It sets dont_touch on the spares again, reroutes only the touched nets
+  incrementally, and is signed off with a configuration of its own whose
+  ``frozen`` table holds the released placement, listing the spares it
+  took with their reason.
+
+The placement of every cell stays as released, so the masks below the
+first metal are unchanged. A change inside the partition applies to all
+four of its copies in each top, and a change at either level to all 32
+copies in the chip. The spare flops are not clocked until an ECO takes
+one. The flop that is taken then adds one sink to a leaf of the tree, and
+that leaf's hold and skew must be checked again. No ECO has been made
+with the spares yet.
+
 Hand-off views
 --------------
 
@@ -607,6 +647,10 @@ documents and records since 21ca4a8.
    * - chain description
      - \-
      - the stitched chains and their lockup latches
+   * - spare list
+     - \-
+     - every spare cell of the final database, with its cell, place and
+       cluster
 
 The timing models carry no derate of their own. The chip must time them
 with the constraints' 5% early and late derates, as the top's sign-off

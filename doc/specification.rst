@@ -302,10 +302,18 @@ Test
 Every functional flop is a scan flop. Register groups with one enable,
 such as the thresholds and the queue entries, sit behind
 ``srs_clock_gate`` (the ICG cell, test enable on ``scan_en``). Scan flops
-are swapped in after the floorplan and stitched by location after the
-first global placement: eight chains in each partition and eight at the
-top, two in each shift group. Chains are balanced to within ten flops at
-each level.
+are swapped in after the floorplan and stitched after the first global
+placement: eight chains in each partition and eight at the top, two in
+each shift group. Chains are balanced to within ten flops at each level.
+
+The flops of one clock root, the output of one clock gate or the free
+clock, follow each other on a chain. The roots are ordered along the chain
+by place, and each root's flops as a snake by location. The tree balances
+gated branches against each other only coarsely, so a step between two
+roots needs hold cells where a step within one root needs none (the run
+records, area recovery). Each root lies on one chain, or on two where a
+chain's share ends inside it; the partition's free clock, with 2,322
+flops, spans four.
 
 A partition's chains all shift on its one clock. At the top, group 1 holds
 about 430 flops more than its two chains' share, which the chains cannot
@@ -619,9 +627,12 @@ Cell count
 The requirements estimate 25,000 cells for each partition and 15,000 at
 the top, about 115,000 placed instances for the block. The limits plan
 50,000 cells for the partition and 30,000 for the top, and the sign-off
-allows 1.5 times that at synthesis. Placed standard cells below leave out
-taps (2,033 in the partition, 3,387 at the top) and fillers. The figures
-come from ``make cell-growth`` on the clean sign-off run at commit 21ca4a8.
+allows 1.5 times that at synthesis. Release 1.1 aims at 160,000 placed
+standard cells for the block, at most 29,500 in each partition and 42,000
+at the top. Placed standard cells below leave out taps (2,033 in the
+partition, 3,387 at the top), fillers and spare cells (306 and 442). The
+figures come from ``make cell-growth`` on the clean run of release 1.1
+(the README names its commit).
 
 .. list-table::
    :header-rows: 1
@@ -629,27 +640,31 @@ come from ``make cell-growth`` on the clean sign-off run at commit 21ca4a8.
    * - level
      - estimated
      - planned
+     - release 1.1 target
      - synthesized
-     - placed
-     - placed over synthesized
+     - placed, 1.0
+     - placed, 1.1
    * - partition
      - 25,000
      - 50,000
+     - 29,500
      - 25,389
      - 32,625
-     - 1.28
+     - 28,296
    * - top
      - 15,000
      - 30,000
+     - 42,000
      - 34,231
      - 48,761
-     - 1.42
+     - 43,060
    * - block, four partitions and the top
      - about 115,000
      - 230,000
+     - 160,000
      - 135,787
      - 179,261
-     - 1.32
+     - 156,244
 
 The partition meets its estimate at synthesis. The top does not, because
 its table banks keep their request queues in flops: 8 banks of 8 entries
@@ -665,40 +680,155 @@ From synthesis to the routed layout the cells grow as follows:
    :header-rows: 1
 
    * - added by
-     - partition
-     - top
+     - partition, 1.0
+     - partition, 1.1
+     - top, 1.0
+     - top, 1.1
    * - buffers and sizing of timing-driven placement and setup repair
      - 4,832
+     - 2,947
      - 5,094
+     - 5,019
    * - repair of slew, capacitance and fanout, and ties
      - 95
+     - 92
      - 374
+     - 470
    * - clock tree and bank or RAM taps
      - 337
+     - 334
      - 1,539
+     - 1,582
    * - port buffers
      - 176
+     - 176
      - 574
+     - 580
    * - lockup latches
      - 0
+     - 0
+     - 7
      - 7
    * - hold cells
      - 2,391
+     - 419
      - 7,126
+     - 1,341
    * - synthesized cells removed or merged by repair
      - -595
+     - -1,060
      - -184
+     - -168
 
-At the top most hold cells stand before SI pins (4,115 of 5,508 where
-they were counted by kind of end, route-t9). The chains' steps between
-neighbouring flops have no logic, and the top's functional mode times them
-too, since ``scan_en`` is bounded there rather than held, so the repair
-after the tree pads them once and shift reuses the same cells. The hold
-ECO of shift pads ends that meet narrowly as well (1,277 cells in the
-clean run for one end that missed by 3.8 ps). Two settings of the router's
-repairs had added 13,438 crosstalk buffers and about 5,000 hold cells on
-ends that already met their margin; both are off (the run records, cell
-growth).
+Three causes made most of 1.0's growth, and release 1.1 removed them (the
+run records, area recovery). Chain steps between two clock roots needed
+hold cells after the tree, and the chains now keep each root's flops
+together. The routed hold ECO padded ends that met its aim narrowly, and
+now mends only ends below the hold floor plus the flow's measured gap to
+the sign-off. The partition's ``scan_en``, which only the flow times in
+the functional mode, had 356 ps for its tree of 6,212 SE pins, and the
+repair grew that tree from 363 to 2,383 buffers. It now has the 600 ps
+that the top's bound leaves it.
+
+The top misses its target of 42,000 by 1,060 cells after three attempts:
+the chain order with the new ECO (42,988 before the spares), hold repair
+after the tree mending misses only (43,065), and clock leaves at a higher
+slew (42,788, with the flow's setup down from +39.6 to +7.3 ps). What
+remains is the function's fanout across the spine under its budgets
+(5,019 placement and setup buffers, 660 of them in the ``scan_en`` trees
+and 583 on the word pushed into the banks' queues) and a clock tree of
+1,582 cells for 336 clock roots, many of them bank queue entries spread
+along the spine.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for metal-only ECOs. They are
+made after the chains are stitched and before detailed placement, which
+legalizes them near their grid points. Every cluster holds the same 17
+cells, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - inputs tied
+   * - ``INVx1``
+     - 3
+     - low
+   * - ``BUFx2``
+     - 2
+     - low
+   * - ``NAND2xp5``
+     - 2
+     - high
+   * - ``NOR2xp33``
+     - 2
+     - low
+   * - ``AOI21xp5``
+     - 1
+     - low
+   * - ``OAI21xp5``
+     - 1
+     - low
+   * - ``AOI22xp5``
+     - 1
+     - high
+   * - ``AO22x1`` (2:1 multiplexer)
+     - 1
+     - high
+   * - ``DFFASRHQNx1``
+     - 2
+     - ``CLK`` and ``D`` low, ``RESETN`` and ``SETN`` high
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - \-
+
+The kit has no multiplexer cell. An ``AO22x1`` with one of the cluster's
+inverters on its select makes one (A1 = S, A2 = D1, B1 = !S, B2 = D0). The
+flop is the kit's resettable flop without scan.
+
+Each cluster has its own ties, and every input is tied to one of them:
+the high tie drives 16 pins and the low tie 19. The outputs are left
+unconnected. The spare flops' clock pins are tied low too, so the clock
+tree builder does not see them. A dont_touch flop on a clock net stops
+the builder, and as sinks the spares would load and skew the tree in all
+32 copies of the block. Every spare cell and tie net is dont_touch, so no
+repair resizes, buffers or removes them.
+
+Spares are named ``spare_<cluster>_<n>``, their ties
+``spare_<cluster>_tie_high`` and ``spare_<cluster>_tie_low``. The scan
+checks list the spare flops apart from the chains, the cell growth table
+counts them as a kind of their own, and the cell shares leave them out of
+both the hold and the SLVT share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - clusters
+     - cells
+     - farthest point where cells stand
+   * - partition
+     - 6 by 3 over the core
+     - 18
+     - 306
+     - 19.6 um
+   * - top
+     - 13 by 2 over the spine
+     - 26
+     - 442
+     - 20.5 um
+
+The farthest point is the largest distance from a point of the core where
+cells can stand (off the macros and their halos) to the nearest cluster's
+centre. In the partition it is up to 24.2 um over the RAM in the north-east
+corner, which no cluster can stand nearer to. A grid point inside a macro's
+halo moves to the nearest place outside. At the top the end columns stand
+6 um from the west and east edges of the core, at the ingress and dequeue
+pins. The channels between the partitions have no clusters.
 
 Budgets
 -------
