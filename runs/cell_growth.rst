@@ -367,3 +367,11 @@ but the sign-off reads hold up to 6 ps below the flow on some ends, so it
 was not tried in a full run. The block holds 48,761 + 4 x 32,625 = 179,261
 standard cells, ties included, with hold cells 5.97% of the top's cell
 area and 4.08% of the partition's.
+
+Release 1.1
+-----------
+
+The causes above that the flow added, the hold cells on chain steps
+between clock roots, the hold ECO's padding of narrow ends and the
+partition's ``scan_en`` tree, were worked off for release 1.1. The record
+``area_recovery.rst`` gives each with its figures before and after.

@@ -189,6 +189,66 @@ clock tree. Area is the placed cell area without macros.
      - 0
      - 7,625
      - ``signoff_clean.rst``, ``cell_growth.rst``
+   * - recover-p1
+     - srs_partition
+     - sign-off timing, ``scan_en`` budget
+     - +55.1 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0
+     - 4,632 (30,187 cells)
+     - ``area_recovery.rst``
+   * - recover-t1
+     - hillock_srs
+     - sign-off timing, ECO to floor and gap
+     - +46.7 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - 7,399 (45,770 cells)
+     - ``area_recovery.rst``
+   * - recover-p2
+     - srs_partition
+     - sign-off timing, partition ECO
+     - +54.1 (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - 0
+     - 0
+     - 4,621 (29,987 cells)
+     - ``area_recovery.rst``
+   * - recover-3
+     - both
+     - sign-off timing, chains by clock root
+     - +64.1, +37.5 (sign-off)
+     - 0
+     - +14.4, +11.7 (sign-off)
+     - 0
+     - 0
+     - 4,518 and 7,249 (28,279 and 42,988 cells)
+     - ``area_recovery.rst``
+   * - recover-t4
+     - hillock_srs
+     - GDS, hold after the tree misses only
+     - +20.5
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 7,225 (43,065 cells)
+     - ``area_recovery.rst``
+   * - recover-t5
+     - hillock_srs
+     - GDS, clock leaves at 55 ps
+     - +7.3
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 7,210 (42,788 cells)
+     - ``area_recovery.rst``
 
 Records that are not layout runs:
 
@@ -217,3 +277,6 @@ Records that are not layout runs:
      - the hand-off views and their checks
    * - ``own_checks.rst``
      - each own check on its bad input
+   * - ``area_recovery.rst``
+     - the causes of the cell growth worked off for release 1.1, with the
+       attempts at the top's target
