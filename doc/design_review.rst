@@ -57,22 +57,22 @@ each row.
      - One scan-enable pin timed against ``scan_clk0`` leaves about 55 ps to reach the flops of the next shift clock.
      - serious
      - ``scan_en[3:0]``, one for each shift clock, each timed against its own clock.
-     - shift-mode timing of both routed levels in the clean sign-off run at 21ca4a8 (``so_partition``, ``so_top``): hold +12.4 ps in the partition and +10.1 ps at the top, both at FF
+     - shift-mode timing of both routed levels in the clean sign-off run of release 1.1 at 3e3959e (``so_partition``, ``so_top``): hold +14.9 ps in the partition and +13.4 ps at the top, both at FF
    * - R9
      - Hold buffers at the top pass 8% of cell area: the bank inputs need about 50 ps of hold and the partitions are clocked later than the top.
      - serious
      - Bank clock pins tapped about 60 ps early; the top's tree reaches each partition's ``clk`` early by its insertion delay.
-     - cell-share check of the clean run at 21ca4a8 (own checks): hold buffers 5.97% of the top's cell area and 4.08% of the partition's; bank taps and partition pins in the top's clock tree (route-t1 to route-t5)
+     - cell-share check of the clean run of release 1.1 at 3e3959e (own checks): hold buffers 1.62% of the top's cell area and 1.05% of the partition's; bank taps and partition pins in the top's clock tree (route-t1 to route-t5)
    * - R10
      - A 1.8% top share of the IR budget does not fit with checkerboard bumps 70.7 um apart per rail and a packed row of banks.
      - serious
      - 2.1% for the top and 0.3% for the partition; banks spread along the spine; M8 and M9 sized for the top's share.
-     - sign-off drop of both routed levels in the clean run at 21ca4a8: 0.21% in the partition and 1.81% at the top; shift-mode drop 0.12% and 0.39% (own checks). Both sign-off figures count the macros' stated power on top of their Liberty power
+     - sign-off drop of both routed levels in the clean run of release 1.1 at 3e3959e: 0.19% in the partition and 1.81% at the top; shift-mode drop 0.09% and 0.41% (own checks). Both sign-off figures count the macros' stated power on top of their Liberty power
    * - R11
      - The top sharing ``scan_clk0`` with partition 0 makes that edge move about 1.6 times the flops of the others.
      - serious
      - The top's flops in four shift groups, each behind its own root mux on ``scan_clk<k>``.
-     - shift-mode timing of the routed top in four groups and the scan shift simulation of all 40 chains, both in the clean run at 21ca4a8, with the top's chains at 1,303 to 1,304 flops
+     - shift-mode timing of the routed top in four groups and the scan shift simulation of all 40 chains, both in the clean run of release 1.1 at 3e3959e, with the top's chains at 1,303 to 1,304 flops
    * - R12
      - Chain numbering gave partition 0 the top's chains 0 to 7.
      - minor

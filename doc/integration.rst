@@ -59,7 +59,7 @@ Placement in the chip
 
 The block uses every layer over its whole outline. Signals route up to M7
 at the top and up to M6 inside the partitions. M7 runs vertically over the
-partitions too. It carries part of the top's signals there (39,696 um of
+partitions too. It carries part of the top's signals there (37,981 um of
 M7 wire in all, ``so_top``) and the M7 supply straps that join the
 partitions' M6 supply pins. M8 and M9 carry only the supply mesh. The
 abstract therefore blocks M1 to M9 across the whole outline, and nothing
@@ -116,22 +116,22 @@ worst drop at both levels although the worst points lie apart.
      - block, worst rail
      - at 1.25 times the power
    * - functional
-     - 184.2 mW (``so_top``)
-     - 1.75%, 1.81% (``so_top``)
-     - 0.20%, 0.21% (``so_partition``)
-     - 2.03% (14.2 mV)
-     - 2.53% of 3%
+     - 183.4 mW (``so_top``)
+     - 1.76%, 1.81% (``so_top``)
+     - 0.19%, 0.19% (``so_partition``)
+     - 2.00% (14.0 mV)
+     - 2.50% of 3%
    * - scan shift
-     - 34.60 mW (own checks)
-     - 0.31%, 0.39% (own checks)
-     - 0.12%, 0.10% (own checks)
-     - 0.49%
-     - 0.61% of 3%
+     - 34.46 mW (own checks)
+     - 0.304%, 0.414% (own checks)
+     - 0.089%, 0.094% (own checks)
+     - 0.508%
+     - 0.635% of 3%
 
 Both workloads are static analyses at TT. The functional one is the
 testbench's sustained run and the shift one a pseudo-random fill shifted
-through every chain. The functional 184.2 mW is 263 mA at 0.70 V, about
-14.6 mA a VDD bump on average, and 5.89 W for 32 copies. The power and
+through every chain. The functional 183.4 mW is 262 mA at 0.70 V, about
+14.6 mA a VDD bump on average, and 5.87 W for 32 copies. The power and
 drop rest on the macros' typical-only models and on the budgets that the
 specification gives the macros for IR, so they are estimates. The sign-off
 adds each macro's stated budget to the power of its Liberty model, so every
@@ -143,7 +143,8 @@ side.
    :width: 600
 
 The map is the top's functional drop of ``so_top``. The worst points lie
-at table banks 3 (VDD) and 5 (VSS) in the spine.
+in the spine, at the root buffer of a clock tree in the middle of the
+spine (VDD) and at table bank 5 (VSS).
 
 Clocks
 ------
@@ -199,53 +200,53 @@ between early and late.
      - FF
    * - ``clk``
      - 10,344 top flops, mean (earliest to latest)
-     - 486.7 (460.8 to 531.5)
-     - 356.8 (338.4 to 392.6)
-     - 284.0 (267.5 to 314.0)
+     - 473.2 (448.0 to 509.4)
+     - 348.3 (328.6 to 378.6)
+     - 278.7 (261.7 to 304.3)
    * - ``clk``
      - partition ``clk`` pins
-     - 260.9 to 273.2
-     - 191.4 to 202.6
-     - 152.5 to 163.0
+     - 263.2 to 267.4
+     - 194.3 to 198.3
+     - 155.4 to 159.0
    * - ``clk``
      - partition registers, mean (estimate)
-     - 449.7 to 462.0
-     - 333.8 to 345.0
-     - 269.1 to 279.6
+     - 443.2 to 447.4
+     - 329.8 to 333.8
+     - 266.3 to 269.9
    * - ``hclk``
      - 90 fabric flops
-     - 293.1
-     - 211.3
-     - 165.9
+     - 305.0
+     - 219.5
+     - 171.2
    * - ``scan_clk0``
      - top group 0
-     - 361.9
-     - 265.9
-     - 212.9
+     - 406.6
+     - 297.2
+     - 239.2
    * - ``scan_clk1``
      - top group 1
-     - 352.8
-     - 258.7
-     - 206.7
+     - 347.0
+     - 256.2
+     - 206.3
    * - ``scan_clk2``
      - top group 2
-     - 358.6
-     - 265.1
-     - 213.7
+     - 364.1
+     - 268.9
+     - 216.8
    * - ``scan_clk3``
      - top group 3 and the fabric
-     - 352.5
-     - 263.3
-     - 214.3
+     - 404.8
+     - 297.4
+     - 237.7
    * - ``scan_clk<p>``
      - registers of partition p (estimate)
-     - 383.3 to 397.6
-     - 287.5 to 299.4
-     - 233.8 to 245.0
+     - 390.5 to 425.0
+     - 291.8 to 315.3
+     - 236.8 to 256.2
 
-The registers at the ports lie within 26.8 ps of the mean at SS for
-``clk`` and within 1.7 ps for ``hclk`` (``so_top``). In shift the fabric's
-90 flops arrive 121.3 ps (SS) before the core flops of group 3, which
+The registers at the ports lie within 19.3 ps of the mean at SS for
+``clk`` and within 2.1 ps for ``hclk`` (``so_top``). In shift the fabric's
+90 flops arrive 167.8 ps (SS) before the core flops of group 3, which
 share ``scan_clk3`` with them. Per-tree figures and the command are in the
 record Clock insertion of the routed top.
 
@@ -356,9 +357,9 @@ path may take, minimum and maximum.
      - \-
 
 ``rst_n`` is the one input that reaches outputs through logic alone. A
-fall of ``rst_n`` arrives at ``deq_rsp_word1`` with 107.2 ps to spare at
+fall of ``rst_n`` arrives at ``deq_rsp_word0`` with 58.7 ps to spare at
 SS against the 1,111 ps bound less the 720 ps east budget (``so_top``), so
-a copy's readies and responses fall within about 284 ps of its ``rst_n``
+a copy's readies and responses fall within about 332 ps of its ``rst_n``
 pin at SS.
 
 .. list-table::
@@ -548,9 +549,11 @@ of partition k may change from the rising edge of ``scan_clk<k>`` as the
 registers see it (the pin's edge plus the tree's insertion in Clocks) and
 must arrive within 1,111 ps of it. ``scan_out`` is timed for a capture
 outside at the next rising edge of its clock in the table, with 1,111 ps
-left to the tester. The worst hold in shift is +10.1 ps at FF, on a chain
-step inside table bank 6, and the worst from a scan input is +21.1 ps at
-FF, from ``scan_in[38]`` into partition 3 (``so_top``).
+left to the tester. The worst hold in shift is +13.4 ps at FF, on a chain
+step inside the dispatch block. The worst from a scan input is 24.0 ps at
+FF, from ``scan_in[0]`` into the first flop of chain 0, and the worst into
+a partition 37.4 ps at FF, from ``scan_in[22]`` into partition 1
+(``so_top``).
 
 While the chains shift, the chip must not sample the block's functional
 outputs. The shift mode's false paths to those outputs rest on this. The
@@ -606,9 +609,9 @@ Hand-off views
 ``make handoff`` writes the views of both levels into
 ``build/handoff/hillock_srs/`` and ``build/handoff/srs_partition/``, and a
 manifest with the size and hash of every file and the commit it was
-written from. The hand-off of the clean sign-off run holds 42 files
-(876 MB) with every view written, at commit e294fb1, which changes only
-documents and records since 21ca4a8.
+written from. The hand-off of the clean sign-off run holds 44 files
+(881 MB) with every view written, at the release commit d90e252, which
+adds only the sign-off record to 3e3959e.
 
 .. list-table::
    :header-rows: 1
@@ -654,10 +657,11 @@ documents and records since 21ca4a8.
 
 The timing models carry no derate of their own. The chip must time them
 with the constraints' 5% early and late derates, as the top's sign-off
-times the partition's view. So timed, the top's models lie within 1.02 ps
-(SS) and 0.83 ps (FF) of flat timing of the routed levels at every port,
-and the partition's within 0.33 ps. Without the derates the top's model
-reads up to 47.1 ps optimistic at SS.
+times the partition's view. So timed, the top's models lie within 1.09 ps
+(SS) and 0.82 ps (FF) of flat timing of the routed levels at every port,
+and the partition's within 0.80 ps (SS) and 0.47 ps (FF). No model reads
+more than 0.37 ps optimistic. Without the derates the top's model reads
+up to 47.2 ps optimistic at SS.
 
 The table banks (``fakeregfile_128x64``) and calendar RAMs
 (``fakeram_256x64``) have a typical timing view only, which the
@@ -687,16 +691,17 @@ Open items and known limits
 * The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal
   to the cells' pins, with the partitions taken as their pins.
 * The sign-off's DRC ran on 168 of the top's 840 windows and on 36 of the
-  partition's 153, and did not judge 232,023 markers at the top in 16 rules
-  and 21,210 in the partition in 12 rules that the kit's stock blocks also
+  partition's 153, and did not judge 234,764 markers at the top in 16 rules
+  and 21,681 in the partition in 13 rules that the kit's stock blocks also
   break (``so_top``, ``so_partition``).
-* The partition's timing views read at most 3.0 ps optimistic against flat
+* The partition's timing views read at most 2.8 ps optimistic against flat
   timing at the partition pins, and the flat timing of the whole top passes
   (own checks).
-* Some margins are thin: +26.6 ps of setup at SS and +10.1 ps of hold at
-  FF at the top (``so_top``), +12.4 ps of hold at FF in the partition
-  (``so_partition``), and +22.1 ps of hold across the partition pins in
-  flat timing (own checks).
+* The hold margins are thin: +13.4 ps at FF at the top (``so_top``),
+  +14.9 ps at FF in the partition (``so_partition``), and +17.1 ps across
+  the partition pins in flat timing, where the shift mode's worst is
+  +25.6 ps at FF (own checks). Setup keeps +57.3 ps at SS at the top and +73.4 ps in
+  the partition.
 * The block has no scan compression. 32 copies bring 1,280 chains of up
   to 1,304 flops, and joining or compressing them is the chip's choice.
 * The partition registers' clock arrivals add the partition's own
@@ -705,11 +710,12 @@ Open items and known limits
 Runs
 ----
 
-Every figure above comes from the clean sign-off run, made by ``make
-signoff`` in a fresh checkout of commit 21ca4a8, and from the hand-off made
-after it in the same checkout. The folders are those of that checkout's
-``build``, except the clock insertion run, which read them from another
-checkout of the same commit.
+Every figure above comes from the clean sign-off run of release 1.1, made
+by ``make signoff`` in a fresh checkout of commit 3e3959e, and from the
+hand-off made after it in the same checkout at the release commit d90e252,
+which adds only the run's record. The folders are those of that checkout's
+``build``. The clock insertion run read them from another checkout of
+d90e252 and wrote into the same ``build``.
 
 .. list-table::
    :header-rows: 1
@@ -720,24 +726,24 @@ checkout of the same commit.
      - folder, commit
    * - routed top
      - the routed top and its chain list
-     - ``build/hillock_srs``, 21ca4a8
+     - ``build/hillock_srs``, 3e3959e
    * - routed partition
      - the routed partition, its chain list and timing views
-     - ``build/srs_partition``, 21ca4a8
+     - ``build/srs_partition``, 3e3959e
    * - ``so_top``
-     - sign-off of the routed top, SIGNOFF PASS
-     - ``build/so_top``, 21ca4a8
+     - sign-off of the routed top, SIGNOFF PASS (29 checks)
+     - ``build/so_top``, 3e3959e
    * - ``so_partition``
-     - sign-off of the routed partition, SIGNOFF PASS
-     - ``build/so_partition``, 21ca4a8
+     - sign-off of the routed partition, SIGNOFF PASS (28 checks)
+     - ``build/so_partition``, 3e3959e
    * - own checks
      - shift drop, scan shift, netlist BIST, view error and flat timing on
        both routed levels
-     - ``build/checks``, 21ca4a8
+     - ``build/checks``, 3e3959e
    * - ``clock-insertion``
      - clock insertion of the routed top at SS, TT and FF, on the files
        above
-     - ``build/h_refresh/clock_insertion``, 21ca4a8
+     - ``build/h_docs/clock_insertion``, d90e252
    * - hand-off
      - ``make handoff`` and ``make handoff-check`` on the files above
-     - ``build/handoff``, ``build/h_handoff``, e294fb1
+     - ``build/handoff``, ``build/h_handoff``, d90e252

@@ -376,7 +376,8 @@ multicycle path at either level.
 
 At the top, the endpoints of each exception are those that the sign-off
 counts for it in each mode (the clean sign-off run ``so_top`` at commit
-21ca4a8). Where a
+21ca4a8). The clean run of release 1.1 at 3e3959e counts the same 23
+exceptions and 48,305 excepted endpoints in all. Where a
 ``set_max_delay`` and a ``set_false_path -hold`` share their start, one row
 gives both, and each covers the same endpoints.
 

@@ -53,6 +53,10 @@ Views
    * - chain description
      - ``scan_chains.tsv``, ``scan_lockups.tsv``
      - ``scripts/handoff_chains.tcl``, traced on the final database
+   * - spare list
+     - ``<level>_spares.tsv``
+     - ``scripts/spare_list.tcl`` on the final database: every spare cell
+       with its cell, place, cluster and whether it is used
    * - manifest
      - ``build/handoff/manifest.tsv``
      - ``scripts/handoff_manifest.py``: every file with its size and
@@ -114,23 +118,24 @@ an optimistic model. It fails on a path that flat timing has and the model
 lacks, on a session that does not finish, and on any error above 3 ps.
 
 The tolerance of 3 ps is under a third of the top's smallest hold slack
-at sign-off (+10.1 ps at FF, ``so_top``) and well under the 8 ps hold
+at sign-off (+13.4 ps at FF, ``so_top``) and well under the 8 ps hold
 uncertainty of the block's constraints. The model's own error comes from
 looking its tables up between their slew and load points, which stays near
 1 ps. A wrong arc (a lost derate, clock path or corner) shows in tens of
 ps.
 
-The figures below are from the hand-off of the clean sign-off run. Its
-views and checks were written by ``make handoff`` and ``make
-handoff-check`` in the same checkout at commit e294fb1, which changes only
-documents and records since 21ca4a8, from that run's routed levels and its
-sign-off runs ``so_top`` and ``so_partition`` (both found unchanged by the
-hand-off). The checks are in ``build/h_handoff/checks``.
+The figures below are from the hand-off of release 1.1's clean sign-off
+run. Its views and checks were written by ``make handoff`` and ``make
+handoff-check`` in the same checkout at the release commit d90e252, which
+adds only the sign-off record (``runs/signoff.csv``) to the run's commit
+3e3959e, from that run's routed levels and its sign-off runs ``so_top``
+and ``so_partition`` (both found unchanged by the hand-off). The checks
+are in ``build/h_handoff/checks``.
 
 .. code-block:: text
 
-   model against flat timing PASS: hillock_srs, worst +0.05 ps (hrdata[5] setup register FF), tolerance 3.0 ps, 11 s
-   model against flat timing PASS: srs_partition, worst +0.20 ps (cal_write[0] setup register SS), tolerance 3.0 ps, 2 s
+   model against flat timing PASS: hillock_srs, worst +0.37 ps (hrdata[13] setup register SS), tolerance 3.0 ps, 10 s
+   model against flat timing PASS: srs_partition, worst +0.32 ps (cal_write[0] setup register SS), tolerance 3.0 ps, 4 s
 
 .. list-table:: Error of the models in ps (model slack less flat slack)
    :header-rows: 1
@@ -147,37 +152,38 @@ hand-off). The checks are in ``build/h_handoff/checks``.
      - SS
      - 1,282
      - -0.04 to +0.01
-     - -1.02 to +0.05
-     - -0.77 to -0.05
-     - -0.21 to -0.04
-     - 1.02
+     - -1.09 to +0.37
+     - -0.69 to 0.00
+     - -0.41 to -0.15
+     - 1.09
    * - hillock_srs
      - FF
      - 1,282
-     - -0.02 to +0.01
-     - -0.83 to +0.05
-     - -0.38 to 0.00
-     - -0.12 to -0.02
-     - 0.83
+     - -0.03 to +0.01
+     - -0.82 to -0.04
+     - -0.34 to 0.00
+     - -0.26 to -0.09
+     - 0.82
    * - srs_partition
      - SS
      - 654
      - -0.01 to +0.01
-     - -0.33 to +0.20
-     - -0.32 to -0.13
+     - -0.80 to +0.32
+     - -0.50 to -0.08
      - none
-     - 0.33
+     - 0.80
    * - srs_partition
      - FF
      - 654
      - 0.00 to +0.01
-     - -0.25 to +0.06
-     - -0.16 to -0.03
+     - -0.47 to +0.05
+     - -0.16 to 0.00
      - none
-     - 0.25
+     - 0.47
 
-The median magnitude is 0.08 ps at SS and 0.04 ps at FF for the top, and
-95% of its paths are within 0.84 ps at SS and 0.50 ps at FF. The top's
+The median magnitude is 0.25 ps at SS and 0.05 ps at FF for the top, and
+95% of its paths are within 0.88 ps at SS and 0.57 ps at FF. The largest
+errors are pessimistic, on register-to-port setup paths. The top's
 1,282 paths include ``scan_out``, which the functional constraints time.
 Port-to-port paths are the top's ``rst_n`` through the output registers'
 clears (134 outputs), which have no hold check since ``rst_n`` has none.
@@ -205,10 +211,12 @@ Bad inputs
 ----------
 
 ``make handoff-check-fail`` runs each check on a bad input and passes when
-both fail. Both ran on the views of the clean sign-off run's hand-off, at
-commit e294fb1 with three threads, in 15 s, and gave ``hand-off checks on
-bad inputs: 2 of 2 failed``. Their results are in
-``build/h_refresh/handoff_bad/bad``.
+both fail. Both ran on the views of the hand-off of release 1.1's clean
+run, in another checkout of commit d90e252 with ``HANDOFF_DIR``,
+``HANDOFF_SCRATCH``, ``TOP_DIR``, ``PARTITION_DIR`` and both
+``HANDOFF_SIGNOFF_*`` set to the clean run's folders. They took 16 s with
+four threads and gave ``hand-off checks on bad inputs: 2 of 2 failed``.
+Their results are in ``build/h_docs/handoff_bad/bad`` of the clean run.
 
 .. list-table::
    :header-rows: 1
@@ -220,27 +228,32 @@ bad inputs: 2 of 2 failed``. Their results are in
      - the model timed without the 5% derates
        (``tests/cases/handoff_no_derates.sdc``, model side only)
      - FAIL: 734 of 1,282 paths optimistic by more than 3 ps at each
-       corner, up to +47.1 ps at SS and +27.0 ps at FF
+       corner, up to +47.2 ps at SS and +26.7 ps at FF
    * - abstract against GDS
      - the top's abstract with pin ``hsel`` moved 0.5 um along its edge
      - FAIL: the pin's LEF shape off its GDS pin, and the GDS pin shape
        missing from the LEF
 
-Before the clean run, a sign-off run of the top that had failed left the
-top's models, parasitics, constraints and drop maps unwritten and listed
-in the manifest, and a pin line with a misspelt keyword stopped the
-abstract check.
+Release 1.0 gave the same 734 paths, up to +47.1 ps at SS and up
+to +27.0 ps at FF, and the same two mismatches. Before that release's clean
+run, a sign-off run of the top that had failed left the top's models,
+parasitics, constraints and drop maps unwritten and listed in the
+manifest, and a pin line with a misspelt keyword stopped the abstract
+check. Neither was repeated on the 1.1 run.
 
 Sizes and times
 ---------------
 
-The clean run's set at commit e294fb1 holds 42 files, 876 MB, with no
-view left unwritten. Most of it is the GDS (154 MB for the top, 59 MB for
-the partition) and the SPEF (103 MB and 62 MB a corner). The models are
-1.80 to 1.84 MB for the top and 0.84 to 0.91 MB for the partition, the
-abstracts 98 kB and 54 kB. The whole ``make handoff`` took 92 s, of which
-62 s were the top's three models (four threads), and ``make
-handoff-check`` about 20 s.
+The clean run's set at commit d90e252 holds 44 files, 881 MB, with no
+view left unwritten (``manifest: 44 files, 881 MB, commit
+d90e252a300d``). The two files more than in release 1.0 are the levels'
+spare lists (24 kB and 16 kB). Most of the set is the GDS (155 MB for the
+top, 59 MB for the partition) and the SPEF (104 MB and 62 MB a corner).
+The models are 1.83 to 1.86 MB for the top and 0.85 to 0.92 MB for the
+partition, the abstracts 98 kB and 54 kB. The whole ``make handoff`` took
+95 s, of which 64 s were the top's three models (four threads), and ``make
+handoff-check`` about 20 s by the logs' times, of which the model checks
+took 10 s and 4 s.
 
 Open
 ----
