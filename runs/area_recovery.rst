@@ -302,39 +302,61 @@ buffers, 418 cells of slew and fanout repair, 7 lockup latches and 8 ties.
 Results
 -------
 
+Release 1.1's clean run at 3e3959e (``signoff_clean.rst``) adds the spare
+cells to recover-3, and its final databases are byte-identical to those of
+the recover run with the spares that preceded it.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.0 (clean run)
      - recover-3
-   * - partition, placed standard cells
+     - release 1.1 (clean run)
+   * - partition, placed standard cells, spares aside
      - 32,625
      - 28,279
+     - 28,296
    * - partition, standard-cell area
      - 4,760.2 um2
      - 4,518.3 um2
+     - 4,539.0 um2
    * - partition, hold cells
      - 2,391 (147.6 um2)
      - 433 (32.6 um2)
-   * - top, placed standard cells
+     - 419
+   * - top, placed standard cells, spares aside
      - 48,761
      - 42,988
+     - 43,060
    * - top, standard-cell area
      - 7,624.9 um2
      - 7,249.1 um2
+     - 7,248.8 um2
    * - top, hold cells
      - 7,126 (453.7 um2)
      - 1,297 (103.6 um2)
+     - 1,341
    * - block
      - 179,261
      - 156,104
+     - 156,244
    * - partition sign-off setup, hold
      - +51.1, +12.4 ps
      - +64.1, +14.4 ps
+     - +73.4, +14.9 ps
    * - top sign-off setup, hold
      - +26.6, +10.1 ps
      - +37.5, +11.7 ps
+     - +57.3, +13.4 ps
+   * - flat timing setup, hold; shift hold across the partition pins
+     - +28.7, +12.5; +22.1 ps
+     - +39.6, +14.8; +25.5 ps
+     - +45.0, +14.8; +25.6 ps
+   * - power, partition and top
+     - 27.4, 184.2 mW
+     - not run
+     - 27.3, 183.4 mW
 
 Not checked
 -----------
