@@ -1,5 +1,5 @@
 Cell growth from synthesis to the routed block (route-t9)
-========================================================
+=========================================================
 
 The signed-off top (route-t8) grew from 34,231 synthesized cells to 64,711
 standard cells at its final database, 1.89 times, where the partition grew

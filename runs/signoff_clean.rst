@@ -1,15 +1,128 @@
-Clean sign-off run of both levels
-=================================
+Clean sign-off runs of both levels
+==================================
 
-The sign-off stands on one run of ``make signoff`` from a fresh clone of
-the repository at commit 21ca4a8, with an empty build folder and the
-flow's fixed thread counts (4 for each layout session and for synthesis,
-``-j 4`` for the sign-off command, 3 for the own checks' sessions). It took
-3,718 s. Two earlier attempts failed and are recorded below with what
+Each release stands on one run of ``make signoff`` from a fresh clone of
+the repository, with an empty build folder and the flow's fixed thread
+counts (4 for each layout session and for synthesis, ``-j 4`` for the
+sign-off command, 3 for the own checks' sessions), and on a ``signoff run
+--release`` of each level on that run's layouts.
+
+Release 1.1
+-----------
+
+The run was made at commit 3e3959e with ``SIGNOFF_FLAGS=--record`` in
+``/work/clean``, build folder ``/var/cache/hillock-clean``, and took
+4,181 s. Its final databases of both levels are byte-identical to those
+of the recover run that preceded it in another checkout (``final.def``
+compared by hash).
+
+.. code-block:: text
+
+   SIGNOFF PASS srs_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hillock_srs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat timing PASS: hillock_srs (routed), worst setup +45.0 ps (func SS), worst hold +14.8 ps (func FF),
+     across the partition pins 214.2 and 17.1 ps, shift hold across the partition pins 25.6 ps (FF)
+   view error PASS: views at most +2.8 ps optimistic (tolerance 5.0 ps), 8 rows
+   static IR of the shift workload PASS: srs_partition, VDD 0.089% and VSS 0.094% (limit 0.3%)
+   static IR of the shift workload PASS: hillock_srs, VDD 0.304% and VSS 0.414% (limit 2.1%)
+   cell shares PASS: srs_partition, hold buffers 1.05%, SLVT 0.78%, 306 spares apart
+   cell shares PASS: hillock_srs, hold buffers 1.62%, SLVT 4.79%, 442 spares apart
+   scan shift simulation PASS: 8 of 8 and 40 of 40 chains, and 40 of 40 with the functional inputs toggling
+   four-state reset check PASS: rtl and netlist, 9 control outputs known
+   memory BIST on the netlist PASS: hillock_srs, 24 macros, 2726 core cycles
+   own checks: 7 of 7 targets passed
+   4 passed, 0 failed
+   make signoff exit 0 after 4181 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - srs_partition
+     - hillock_srs
+     - floor of release 1.1
+   * - setup, worst mode and corner
+     - +73.4 ps
+     - +57.3 ps
+     - +40 ps, +25 ps
+   * - hold, worst mode and corner
+     - +14.9 ps
+     - +13.4 ps
+     - +12 ps, +10 ps
+   * - static drop, functional workload
+     - 0.19%
+     - 1.81%
+     - 0.3%, 2.1%
+   * - power, functional workload
+     - 27.3 mW
+     - 183.4 mW
+     - 27.4 mW, 184.2 mW
+   * - placed standard cells, spares aside
+     - 28,296
+     - 43,060
+     - targets 29,500, 42,000
+   * - spare cells
+     - 306
+     - 442
+     - \-
+   * - standard-cell area, spares aside
+     - 4,539.0 um2
+     - 7,248.8 um2
+     - \-
+   * - exceptions, excepted endpoints
+     - 2, 0
+     - 23, 48,305
+     - \-
+   * - die area
+     - 14,242 um2
+     - 80,875 um2
+     - unchanged
+
+Every floor holds. The top misses its cell target (``area_recovery.rst``).
+The worst setup is at ``u_port2.u_ram.u_ram/addr_in[3]`` (SS) in the
+partition and at ``u_table.bank_busy_q[1]`` (SS) at the top. The worst
+hold is at ``enq_word_q[112]`` (FF) in the partition and at the SI of
+``u_dispatch.cal_write_seen[2]`` (FF) at the top. The cell figures come
+from ``make cell-growth`` in the same checkout. ``runs/signoff.csv`` is
+that run's record, committed next as d90e252.
+
+The release run
+~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran on both levels in the same checkout at
+commit d90e252, which adds only the record to 3e3959e, on the clean run's
+layouts (``build/so_partition_release``, ``build/so_top_release``):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS srs_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS hillock_srs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Nothing was open: ``tb/pending`` is empty, and the record check found
+every main figure equal to ``runs/signoff.csv``. ``make handoff`` (44
+files, every view written, the spare lists among them) and ``make
+handoff-check`` (2 of 2 targets) passed at d90e252 on the same databases
+(``handoff.rst``).
+
+Not checked
+~~~~~~~~~~~
+
+* The sign-off reported its antenna check as not applicable, and no
+  other antenna check was run.
+* The setup and hold of both levels rest on typical-only views of the
+  RAMs and banks, so they are estimates.
+* No metal-only ECO was made with the spare cells.
+
+Release 1.0
+-----------
+
+The run of release 1.0 was made at commit 21ca4a8 and took 3,718 s. Two earlier attempts failed and are recorded below with what
 followed them.
 
 Result
-------
+~~~~~~
 
 .. code-block:: text
 
@@ -66,7 +179,7 @@ with the record; write it in a run of your own"), so the release is a
 run of its own on the same layout, below.
 
 The first attempts
-------------------
+~~~~~~~~~~~~~~~~~~
 
 At 47b664f the run was started with ``--release --record`` and stopped at
 the partition's sign-off with the error above.
@@ -118,7 +231,7 @@ gained its testbench assertion (the scan shift simulation with the
 inputs toggling, ``exceptions.rst``).
 
 Not checked
------------
+~~~~~~~~~~~
 
 * The sign-off reported its antenna check as not applicable here, and no
   other antenna check was run.
@@ -127,8 +240,8 @@ Not checked
 * The flat timing and view-error checks use the router's timer with the
   sign-off's reading of gates, not the sign-off's timer.
 
-Release 1.0
------------
+The release run
+~~~~~~~~~~~~~~~
 
 ``signoff run --release`` ran on both levels in the same checkout, at
 commit e294fb1, which adds only the record and documents to 21ca4a8, on
