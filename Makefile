@@ -232,6 +232,10 @@ signoff-top: gds-top power-sources
 # The views of both levels for the chip, and their checks.
 include flow/handoff.mk
 
+# ENGINEERING CHANGE OF RELEASE 1.2
+include eco/bench.mk
+include flow/eco.mk
+
 # CI
 # flow/flow.mk may add its own checks to CI_TARGETS.
 CI_TARGETS += bench mutants coverage synth-partition synth-top equiv-partition early-partition early-top

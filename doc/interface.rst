@@ -286,8 +286,8 @@ cycles: ``hreadyout`` low with ``hresp`` high, then both high.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53520116
-     - [31:16] 0x5352, [15:8] version 1, [7:0] ``RANKS``
+     - 0x53520216
+     - [31:16] 0x5352, [15:8] version (2 from release 1.2, 1 before), [7:0] ``RANKS``
    * - 0x004
      - ``CTRL``
      - WO
@@ -302,7 +302,7 @@ cycles: ``hreadyout`` low with ``hresp`` high, then both high.
      - ``ERROR``
      - W1C
      - 0
-     - [0] ``UNDERFLOW``: a decrement found a count at zero
+     - [0] ``UNDERFLOW``: a decrement found a count at zero; [1] ``CREDIT_STALL`` (from release 1.2): the ingress register held a descriptor that could not leave for lack of a credit at its port (see the specification, Changes after release)
    * - 0x010
      - ``BIST_RESULT``
      - RO

@@ -901,3 +901,46 @@ change that the first full pass of both levels called for. The outline
 above is derived from it. From here on an RTL change needs a reason from
 a report, a review or a failing test, and that reason goes into
 ``runs/``.
+
+Changes after release
+---------------------
+
+After release 1.1 the design changes only by engineering change orders
+(ECOs) made in the metal layers of its routed top, with the top's spare
+cells. The frozen RTL, bench, model and scripts stay as released, so that
+``make`` rebuilds the base. Each change is a patch in ``eco/`` that
+``make`` applies to a copy of the sources, and it cites this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 40 28
+
+   * - request
+     - change
+     - reason
+     - state
+   * - ECO-1
+     - ``ID[15:8]`` reads 2, so ``ID`` reads 0x53520216
+     - software must tell a 1.2 part from a 1.1 part
+     - release 1.2, metal only
+   * - ECO-2
+     - ``ERROR[1]`` ``CREDIT_STALL``, W1C, reset value 0
+     - lets the chip see that its packet buffer broke the hold rule of
+       the ingress interface
+     - release 1.2, metal only
+
+``CREDIT_STALL`` sets at the end of every core cycle in which the ingress
+register holds a descriptor that cannot leave because a port of the pair
+lacks a credit, whatever else also holds it (the flow table or a BIST
+start). Writing 1 to bit 1 clears it, and a set in
+the cycle of the clear wins, as for ``UNDERFLOW``. The core reset clears
+it. ``UNDERFLOW`` and every other register are unchanged.
+
+In the netlist the flag is a spare flop on the free clock's leaf of
+``UNDERFLOW``'s flop, with a spare AO22 as its scan multiplexer, in chain
+7 between ``u_csr.count_low[1]`` and ``u_csr.underflow_flag``. Synthesis
+had merged ``credit_ok`` into the ingress logic, so the stall is built
+again beside the credit check from the lane shortages that remain, and it
+reaches the register block through four spare BUFx2 along the spine. The
+patch may change only M1 to M4 and V1 to V3; the runs record
+(Release 1.2) gives the spares taken, the nets touched and their timing.
