@@ -25,6 +25,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 RTL := rtl/srs_pkg.sv $(filter-out rtl/srs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(sort $(wildcard macros/*.v))
 
+.PHONY: signoff signoff-partition signoff-top signoff-eco
 .PHONY: synth synth-partition synth-top equiv-partition equiv-partition-placed \
   early-partition early-top model bench mutants coverage sim doc-picture ci clean FORCE
 FORCE:
@@ -209,24 +210,34 @@ include scripts/checks.mk
 # SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-partition signoff-top
+# Release 1.2 is the partition and the top with its metal-only change: the
+# base top is rebuilt and checked against its record, the change is made on
+# it, and the own checks read the changed top.
 signoff:
 	@passed=0; failed=0; \
 	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); echo "sign-off step $$2: passed"; \
 	  else failed=$$((failed + 1)); echo "sign-off step $$2: FAILED"; fi; }; \
 	status=0; $(MAKE) --no-print-directory signoff-partition || status=$$?; count $$status signoff-partition; \
 	status=0; $(MAKE) --no-print-directory gds-top power-sources || status=$$?; count $$status layout-top; \
+	status=0; $(MAKE) --no-print-directory eco-layout eco-synth || status=$$?; count $$status change-top; \
 	mkdir -p build; \
-	( $(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1; echo $$? > build/own_checks.status ) & \
-	status=0; $(MAKE) --no-print-directory signoff-top || status=$$?; count $$status signoff-top; \
-	wait; cat build/own_checks.log; count $$(cat build/own_checks.status) own-checks; \
+	( $(MAKE) --no-print-directory own-checks TOP_DIR=$(ECO_TOP_DIR) > build/own_checks.log 2>&1; \
+	  echo $$? > build/own_checks.status ) & \
+	status=0; $(MAKE) --no-print-directory signoff-eco || status=$$?; count $$status signoff-top-change; \
+	wait; grep -v 'warning: \(overriding\|ignoring old\) recipe' build/own_checks.log; \
+	count $$(cat build/own_checks.status) own-checks; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 signoff-partition: gds-partition views-partition
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_PARTITION) --out build/so_partition $(SIGNOFF_FLAGS)
 
+# The base top of release 1.1, signed off alone.
 signoff-top: gds-top power-sources
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_TOP) --out build/so_top $(SIGNOFF_FLAGS)
+
+signoff-eco: eco-layout eco-synth eco-source power-sources
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) --out build/so_eco $(SIGNOFF_FLAGS)
 
 # HAND-OFF
 # The views of both levels for the chip, and their checks.

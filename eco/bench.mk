@@ -54,3 +54,7 @@ $(ECO_DIR)/mutants_lines.log: $(ECO_DIR)/source.hash scripts/eco_mutants.py
 	python3 scripts/eco_mutants.py $(ECO_PATCH) $(ECO_TESTS) --work $(ECO_DIR)/mutants_lines \
 	  --jobs $(SIGNOFF_JOBS) $(ECO_EQUIVALENT) 2>&1 | tee $@.new
 	@mv $@.new $@
+
+# CI runs the change's bench and its mutants on the changed lines, beside
+# the frozen design's checks.
+CI_TARGETS += eco-bench eco-mutants-lines

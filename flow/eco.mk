@@ -43,7 +43,7 @@ $(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/eco.stamp
 	$(call eco_step,flow/eco_functional.tcl,ECO_BASE=$(TOP_DIR)/final.odb)
 	$(call eco_step,flow/eco_route.tcl)
 	@$(PYTHON_EXE) flow/eco_splice.py $(ECO_TOP_DIR)/netlist.def $(ECO_TOP_DIR)/eco_routes.def \
-	  $(ECO_TOP_DIR)/touched_nets.tsv $(ECO_TOP_DIR)/spliced.def
+	  $(ECO_TOP_DIR)/touched_nets.tsv $(ECO_TOP_DIR)/spliced.def $(ECO_TOP_DIR)/eco_wires.tsv
 	$(call eco_step,flow/eco_finish.tcl)
 	@QT_QPA_PLATFORM=offscreen LEVEL=hillock_srs BUILD_DIR=$(ECO_TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	PARTITION_DIR=$(PARTITION_DIR) $(OPENROAD) -no_init -exit flow/picture_final.tcl \

@@ -1,7 +1,7 @@
 import re
 import sys
 
-netlist_def, routes_def, touched_tsv, out_def = sys.argv[1:5]
+netlist_def, routes_def, touched_tsv, out_def, out_wires = sys.argv[1:6]
 
 
 def net_entries(text):
@@ -84,6 +84,7 @@ routes = net_entries(open(routes_def).read())
 entries = net_entries(text)
 
 edits = []
+added = []
 for name, kind in sorted(touched.items()):
     if name not in entries:
         sys.exit(f'splice: net {name} is not in the patched DEF')
@@ -117,9 +118,14 @@ for name, kind in sorted(touched.items()):
     else:
         sys.exit(f'splice: unknown kind {kind} for net {name}')
     edits.append((begin, end, replacement))
+    added.append((name, kind, ' NEW '.join(re.split(r'\s+NEW\s+', new))))
 
 for begin, end, replacement in sorted(edits, reverse=True):
     text = text[:begin] + replacement + text[end:]
 with open(out_def, 'w') as file:
     file.write(text)
+with open(out_wires, 'w') as file:
+    file.write('net\tkind\trouting\n')
+    for name, kind, routing in added:
+        file.write(f'{name}\t{kind}\t{" ".join(routing.split())}\n')
 print(f'splice: {len(edits)} nets routed into {out_def}')

@@ -292,7 +292,8 @@ def main():
             chain += f"(eco_mutant == {len(mutants)}) ? ({mutated}) : "
         parameter = PARAMETER.match(text)
         if parameter:
-            head = f"wire [{parameter.group(2)}:0] {parameter.group(3)} = "
+            indent = text[:len(text) - len(text.lstrip())]
+            head = f"{indent}wire [{parameter.group(2)}:0] {parameter.group(3)} = "
         edits.setdefault(path, {})[number] = f"{head}{chain}({expr}){tail}"
     for path, lines_edited in edits.items():
         lines = (source / path).read_text().splitlines()
@@ -333,7 +334,7 @@ def main():
                      "-Wno-ZERODLY", "-DFUNCTIONAL", "--top-module", bench["top"], "-o", "bench",
                      "--x-initial", "unique", "--x-assign", "unique", "-j", str(args.jobs), "--Mdir", str(build / "obj"),
                      "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] + [f"-I{source / folder}" for folder in ("rtl", "tb", "model")] + files
-    print(f"eco mutants: {len(plan)} changed RTL lines, {total} mutants, runs {' | '.join(args.plusargs)}", flush=True)
+    print(f"eco mutants: {len(changed)} changed RTL lines, {total} mutants, runs {' | '.join(args.plusargs)}", flush=True)
     status, _ = run(build_command, build / "build.log", 1800)
     if status != 0:
         print(f"eco mutants: the build with every mutant failed, see {build / 'build.log'}")
@@ -380,6 +381,7 @@ def main():
     caught = len(mutants) - survivors - listed
     print(f"eco mutants: {len(mutants)} mutants, {caught} caught, {listed} equivalent, {survivors} survived")
     return 1 if survivors else 0
+
 
 if __name__ == "__main__":
     sys.exit(main())
