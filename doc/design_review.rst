@@ -143,3 +143,43 @@ each row.
      - serious
      - The spare flops' clock pins are tied low, so the tree does not see them. An ECO that takes one connects its clock to the nearest leaf net and checks that leaf's hold and skew again.
      - the clean run of release 1.1 (tree, structure and clocks checks)
+   * - Q1
+     - A ``[frozen]`` table whose ``except`` names the taken spares would also let them move, be resized or change threshold voltage, since one list serves every kind, and a change that was meant to be metal-only could touch the base layers unseen.
+     - serious
+     - ``except`` holds only the new clock sink (``spare_2_13``), with its reason. The taken spares are not excepted, so ``placement`` and ``base_layers`` judge them like every other cell.
+     - ``frozen`` of the change's sign-off (``runs/eco_release_1_2.rst``)
+   * - Q2
+     - A ``layers`` list that leaves out a layer the change does not touch claims less than is true, and one that lists a layer it does touch fails. Either way the masks that a chip with 1.1 must remake are wrong.
+     - serious
+     - ``layers`` names V4 to V9 and M5 to M9; the change routes on M2 to M4 only, and a net that must be routed again in full is refused if it had wires above M4. The masks to remake are M1 to M4 and V1 to V3.
+     - ``frozen`` (layers) and the routing record of ``runs/eco_release_1_2.rst``
+   * - Q3
+     - Routing the touched nets in the routed top lets the router move neighbours and clock trunks of any wire type, so nets outside the change are rerouted and layers above M4 change.
+     - serious
+     - The touched nets are routed in a scratch session in which every other net is special and held, and only their routes are spliced into the patched DEF. ``nets_rerouted`` must equal the 48 touched nets.
+     - ``frozen`` (nets_rerouted) of the change's sign-off
+   * - Q4
+     - A base rebuilt by ``make`` that differs from the released one (a tool or setting that drifted) would carry the change onto a layout that no mask set holds.
+     - serious
+     - The change stops unless both final DEFs equal ``runs/release_1_1_base.sha256``; the rebuilt base's views are compared with release 1.1's hand-off manifest (``runs/release_1_1_handoff.tsv``).
+     - ``make eco-base`` in the clean run of release 1.2
+   * - Q5
+     - A configuration of the changed top under another name includes no locked limits, since only ``hillock_srs.limits.toml`` is locked, and the change would be signed off against nothing.
+     - serious
+     - ``signoff/eco/hillock_srs.toml`` keeps the level's name and so includes the locked limits; ``lock`` passes in its run.
+     - the change's sign-off run (``lock`` and every limit)
+   * - Q6
+     - ``credit_ok`` is a late net of the ingress, and the spares are weak cells that synthesis does not use: a long run from the credit check to the register block, or extra load on the late nets, breaks setup in the ingress or at the new flop.
+     - serious
+     - ``credit_ok`` no longer exists, so the stall is built beside the credit check with two spare gates that load each late net with one short stub, and four spare BUFx2 carry it along the spine with only an AOI21 and an INV after them. The first arrangement met setup by +25.3 ps; the final one by +87.8 ps.
+     - ``scripts/eco_timing.tcl`` tables; ``slack`` of the change's sign-off
+   * - Q7
+     - The new flop's read path into the clock-gated read register and its set path cross clock roots, and no hold cell can be added in metal, so a short path there misses hold.
+     - serious
+     - The flop takes UNDERFLOW's own leaf; its read path has +57.4 ps of hold and its chain hop +58.4 ps in the flow's timing, and UNDERFLOW's twin path needed no hold cell in 1.1.
+     - ``scripts/eco_timing.tcl`` tables; ``slack`` and the own flat timing of the change
+   * - Q8
+     - A spare flop left off the chains breaks full scan, and one stitched in metal can break the chain's order, length or balance, or the chain description that the tester uses.
+     - serious
+     - The spare AO22 and a NOR2 form its scan multiplexer on scan_en[3], and it stands between two flops of its own leaf in chain 7 (1,305 flops, within the ten-flop balance). The chain description and the scan shift simulation follow the new length.
+     - scan shift simulation of the changed netlist (40 of 40 chains); the hand-off's chain description

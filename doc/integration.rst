@@ -577,31 +577,51 @@ spares-partition`` and ``make spares-top`` into the level's build folder)
 gives each spare's name, cell, place, cluster and whether it is free or
 used, from the final database.
 
-An ECO that changes only the metal takes the nearest free spares from the
-list and does the following:
+An ECO that changes only the metal is made as release 1.2's was
+(``flow/eco.mk``, ``runs/eco_release_1_2.rst``):
 
+- It starts from the released routed database, rebuilt by ``make`` and
+  checked against the recorded hashes of its final DEFs.
+- It takes free spares by the nets they load, not by distance alone: a
+  late net gets a short stub into a spare beside its driver, and a long
+  run gets spare BUFx2 along the way.
 - It clears dont_touch on each spare it takes and on that cluster's tie
-  nets, since the database refuses to disconnect a pin of either.
-- It moves the inputs from the ties to the logic nets and connects the
-  output to the net it drives. Unused inputs stay on the ties.
-- For a multiplexer it joins the select to one inverter's input and to
-  A1 of the AO22, the inverter's output to B1, and the data to A2 (select
-  high) and B2 (select low).
-- For a flop it connects ``CLK`` to the nearest leaf net of the clock
-  tree, and leaves ``RESETN`` and ``SETN`` tied high unless the logic
-  needs a reset. The flop stays off the scan chains.
-- It sets dont_touch on the spares again, reroutes only the touched nets
-  incrementally, and is signed off with a configuration of its own whose
-  ``frozen`` table holds the released placement, listing the spares it
-  took with their reason.
+  nets for the edit, moves the inputs from the ties to the logic nets and
+  connects the output. Unused inputs stay on the ties.
+- For a multiplexer it joins the select to A1 of the AO22, its inverse
+  (an inverter, or a NOR2 that also applies a reset) to B1, and the data
+  to A2 (select high) and B2 (select low).
+- A flop takes ``CLK`` from a leaf net of the clock root that its logic
+  belongs to, near an existing sink. It joins a scan chain in metal, with
+  the AO22 as its scan multiplexer, between two flops of its own leaf.
+- It routes only the touched nets, with every other net held, on M1 to
+  M4, and is signed off with a configuration of its own, under the
+  level's name, whose ``frozen`` table holds the released placement, base
+  layers, clock tree and upper layers, excepting only the new clock sink.
 
 The placement of every cell stays as released, so the masks below the
 first metal are unchanged. A change inside the partition applies to all
 four of its copies in each top, and a change at either level to all 32
-copies in the chip. The spare flops are not clocked until an ECO takes
-one. The flop that is taken then adds one sink to a leaf of the tree, and
-that leaf's hold and skew must be checked again. No ECO has been made
-with the spares yet.
+copies in the chip. A spare flop that is taken adds one sink to a leaf of
+the tree, and that leaf's hold and skew are checked again.
+
+Release 1.2
+-----------
+
+Release 1.2 changes only the top: ``ID`` reads 0x53520216, and
+``ERROR[1]`` (``CREDIT_STALL``) flags a descriptor held in the ingress
+register for lack of a credit (interface note, register map). A chip that
+holds release 1.1's masks needs new masks for M1, V1, M2, V2, M3, V3 and
+M4 of the block; the front end, V0 and everything from V4 and M5 up stay as
+they are, and the partitions do not change at all. The block's abstract
+(LEF) is the same as 1.1's, so the chip's floorplan and routing stand;
+its netlists, parasitics, timing models, chain description and spare list
+change, and the chip's timing and scan patterns must be taken again from
+1.2's views. Chain 7 has one more flop (1,305).
+
+The ECO took 19 of the top's 442 spares (clusters 1, 2, 3, 5, 7 and 9)
+and routed 48 nets, 545 um of new wire on M2 to M4. Software tells 1.2
+from 1.1 by ``ID[15:8]``.
 
 Hand-off views
 --------------

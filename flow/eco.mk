@@ -75,3 +75,16 @@ $(ECO_TOP_DIR)/synth.v: $(ECO_SRC)/design.json $(TOP_SDC) $(SYNTH_FILES)
 	  -blackbox srs_partition -keep srs_clock_mux $(ECO_RTL) > $(@D)/synth.log 2>&1 \
 	  || $(call show_tail,$(@D)/synth.log)
 	@cp $(@D)/synth/synth.v $@
+
+# TIMING TABLES
+# Every endpoint of the new paths and of each net that gained a load, in
+# each mode, with the flow's constraints and extraction.
+.PHONY: eco-timing
+eco-timing: $(ECO_TOP_DIR)/final.odb scripts/eco_timing.tcl
+	@for mode in func shift bist; do \
+	  LEVEL=hillock_srs BUILD_DIR=$(ECO_TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode \
+	  FLOW_SDC=constraints/hillock_srs_$$mode.sdc LAYOUT_HOOKS=$(PNR_HOOKS) PARTITION_DIR=$(PARTITION_DIR) \
+	  $(PNR) -no_init -exit scripts/eco_timing.tcl > $(ECO_TOP_DIR)/logs/eco_timing_$$mode.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_DIR)/logs/eco_timing_$$mode.log; exit 1; }; \
+	  tail -1 $(ECO_TOP_DIR)/logs/eco_timing_$$mode.log; \
+	done
