@@ -1,13 +1,36 @@
 # HAND-OFF VIEWS
 # The views of both levels that the chip is built from, written from the
-# signed-off routed databases into build/handoff/<level>/, with the
+# signed-off routed databases into $(HANDOFF_DIR)/<level>/, with the
 # parasitics and functional drop of the sign-off run of each level. Nothing
 # here is committed.
 
+# RELEASES
+# Release 1.2 is the partition of release 1.1 and the top with its metal-only
+# change, as make signoff signs them off. RELEASE=1.1 writes release 1.1's
+# hand-off from the base top and its own sign-off run. Both are written to
+# the same folder, since the drop pictures name their data's paths, and
+# release 1.2 is compared file by file with release 1.1's manifest.
+RELEASE ?= 1.2
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SCRATCH ?= build/h_handoff
+ifeq ($(RELEASE),1.1)
+HANDOFF_TOP_DIR ?= build/hillock_srs
 HANDOFF_SIGNOFF_TOP ?= build/so_top
+else ifeq ($(RELEASE),1.2)
+HANDOFF_TOP_DIR ?= build/hillock_srs_eco
+HANDOFF_SIGNOFF_TOP ?= build/so_eco
+HANDOFF_REFERENCE ?= runs/release_1_1_handoff.tsv
+else
+$(error RELEASE=$(RELEASE): the hand-off is written for release 1.1 or 1.2)
+endif
+HANDOFF_PARTITION_DIR ?= $(PARTITION_DIR)
 HANDOFF_SIGNOFF_PARTITION ?= build/so_partition
+
+# The shift drop of each level comes from the own checks, which must have
+# read the level's final database.
+HANDOFF_OWN_CHECKS_srs_partition ?= $(CHECKS_DIR)
+HANDOFF_OWN_CHECKS_hillock_srs ?= $(CHECKS_DIR)
+
 HANDOFF_THREADS := 4
 HANDOFF_LEVELS := srs_partition hillock_srs
 HANDOFF_CORNERS := ss tt ff
@@ -15,13 +38,14 @@ HANDOFF_MODES := func shift bist
 HANDOFF_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 handoff_signoff = $(if $(filter hillock_srs,$(1)),$(HANDOFF_SIGNOFF_TOP),$(HANDOFF_SIGNOFF_PARTITION))
+handoff_build = $(if $(filter hillock_srs,$(1)),$(HANDOFF_TOP_DIR),$(HANDOFF_PARTITION_DIR))
 upper = $(shell echo $(1) | tr a-z A-Z)
 
 # $(call handoff_session,LEVEL,SCRIPT,LOG NAME,SETTINGS): one layout session
 # on the level's final database.
 define handoff_session
 	@mkdir -p $(HANDOFF_SCRATCH)/$(1)
-	@LEVEL=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DIR=$(PARTITION_DIR) \
+	@LEVEL=$(1) BUILD_DIR=$(call handoff_build,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DIR=$(HANDOFF_PARTITION_DIR) \
 	THREADS=$(HANDOFF_THREADS) $(4) $(PNR) -no_init -exit $(2) > $(HANDOFF_SCRATCH)/$(1)/$(3).log 2>&1 \
 	|| { tail -20 $(HANDOFF_SCRATCH)/$(1)/$(3).log; exit 1; }
 endef
@@ -32,18 +56,20 @@ endef
 define handoff_level
 $(1)_OUT := $(HANDOFF_DIR)/$(1)
 $(1)_SIGNOFF = $(call handoff_signoff,$(1))
+$(1)_BUILD = $(call handoff_build,$(1))
+$(1)_OWN_CHECKS = $$(HANDOFF_OWN_CHECKS_$(1))
 $(1)_VIEWS := gds lef models netlists spef sdc ir chains spares
 
 .PHONY: handoff-$(1)-source $$(addprefix handoff-$(1)-,$$($(1)_VIEWS))
 
 # The sign-off run must have passed on these very files.
 handoff-$(1)-source:
-	@python3 scripts/handoff_source.py --run $$($(1)_SIGNOFF) --level $(1) build/$(1)/final.def \
-	  build/$(1)/final.gds $$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc)
+	@python3 scripts/handoff_source.py --run $$($(1)_SIGNOFF) --level $(1) $$($(1)_BUILD)/final.def \
+	  $$($(1)_BUILD)/final.gds $$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc)
 
 handoff-$(1)-gds:
 	@mkdir -p $$($(1)_OUT)
-	cp build/$(1)/final.gds $$($(1)_OUT)/$(1).gds
+	cp $$($(1)_BUILD)/final.gds $$($(1)_OUT)/$(1).gds
 
 handoff-$(1)-lef:
 	@mkdir -p $$($(1)_OUT)
@@ -59,7 +85,7 @@ handoff-$(1)-models: handoff-$(1)-source $(HANDOFF_SCRATCH)/$(1)/$(1)_model.sdc
 handoff-$(1)-netlists:
 	@mkdir -p $$($(1)_OUT)
 	$$(call handoff_session,$(1),scripts/handoff_netlist.tcl,netlist,OUT_DIR=$$($(1)_OUT))
-	@cmp -s $$($(1)_OUT)/$(1).v build/$(1)/final.v \
+	@cmp -s $$($(1)_OUT)/$(1).v $$($(1)_BUILD)/final.v \
 	  && echo "$(1).v: the same as the flow's final netlist" \
 	  || echo "$(1).v: differs from the flow's final netlist"
 
@@ -78,16 +104,18 @@ handoff-$(1)-sdc: handoff-$(1)-source
 
 # Both workloads: the functional drop of the sign-off run and the shift
 # drop of the own checks, pictures and data.
-handoff-$(1)-ir: handoff-$(1)-source $(CHECKS_DIR)/$(1)/shift_ir/ir_VDD.csv
+handoff-$(1)-ir: handoff-$(1)-source $$($(1)_OWN_CHECKS)/$(1)/shift_ir/ir_VDD.csv
+	@grep -q "^read $$($(1)_BUILD)/final.odb " $$($(1)_OWN_CHECKS)/$(1)/shift_ir/session.log \
+	  || { echo "$(1) shift drop: the own checks in $$($(1)_OWN_CHECKS) did not read $$($(1)_BUILD)/final.odb"; exit 1; }
 	@mkdir -p $$($(1)_OUT)/ir
 	@for net in VDD VSS; do \
 	  cp $$($(1)_SIGNOFF)/ir/$$$$net.voltage.csv $$($(1)_OUT)/ir/$(1)_func_$$$$net.csv && \
-	  cp $(CHECKS_DIR)/$(1)/shift_ir/ir_$$$$net.csv $$($(1)_OUT)/ir/$(1)_shift_$$$$net.csv || exit 1; \
+	  cp $$($(1)_OWN_CHECKS)/$(1)/shift_ir/ir_$$$$net.csv $$($(1)_OUT)/ir/$(1)_shift_$$$$net.csv || exit 1; \
 	done
-	@$$(call ir_map,build/$(1)/final.def,$$(HANDOFF_BLOCKS_$(1)),$$($(1)_OUT)/ir/$(1)_func_NET.csv,\
+	@$$(call ir_map,$$($(1)_BUILD)/final.def,$$(HANDOFF_BLOCKS_$(1)),$$($(1)_OUT)/ir/$(1)_func_NET.csv,\
 	  $$(HANDOFF_IR_LIMIT_$(1)),$$(HANDOFF_IR_PIXEL_$(1)),$(1) functional: drop of 0.70 V,\
 	  sign-off run $$(notdir $$($(1)_SIGNOFF)),$(1)_func)
-	@$$(call ir_map,build/$(1)/final.def,$$(HANDOFF_BLOCKS_$(1)),$$($(1)_OUT)/ir/$(1)_shift_NET.csv,\
+	@$$(call ir_map,$$($(1)_BUILD)/final.def,$$(HANDOFF_BLOCKS_$(1)),$$($(1)_OUT)/ir/$(1)_shift_NET.csv,\
 	  $$(HANDOFF_IR_LIMIT_$(1)),$$(HANDOFF_IR_PIXEL_$(1)),$(1) scan shift: drop of 0.70 V,\
 	  shift-ir on the routed $(1),$(1)_shift)
 
@@ -119,12 +147,12 @@ handoff-model:
 	@echo "$(LEVEL)_$(CORNER).lib: written"
 
 # Flat timing inputs at one corner: netlists and the sign-off's SPEF.
-handoff_flat = PARTITION_NETLIST=$(PARTITION_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
+handoff_flat = PARTITION_NETLIST=$(HANDOFF_PARTITION_DIR)/final.v TOP_NETLIST=$(HANDOFF_TOP_DIR)/final.v \
   PARTITION_SPEF=$(HANDOFF_SIGNOFF_PARTITION)/parasitics/$(1).spef \
   TOP_SPEF=$(HANDOFF_SIGNOFF_TOP)/parasitics/$(1).spef
 
 HANDOFF_BLOCKS_srs_partition := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-HANDOFF_BLOCKS_hillock_srs := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_DIR)/srs_partition.lef
+HANDOFF_BLOCKS_hillock_srs := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(HANDOFF_PARTITION_DIR)/srs_partition.lef
 HANDOFF_IR_LIMIT_srs_partition := 0.3
 HANDOFF_IR_LIMIT_hillock_srs := 2.1
 HANDOFF_IR_PIXEL_srs_partition := 0.5
@@ -136,11 +164,13 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 handoff-hillock_srs-chains: handoff-srs_partition-chains
 
 # The shift drop comes from the own checks; a checkout that has not run them
-# runs them here.
-$(CHECKS_DIR)/srs_partition/shift_ir/ir_VDD.csv:
-	$(MAKE) --no-print-directory shift-ir-partition
-$(CHECKS_DIR)/hillock_srs/shift_ir/ir_VDD.csv:
-	$(MAKE) --no-print-directory shift-ir-top
+# runs them here, on the hand-off's databases.
+$(HANDOFF_OWN_CHECKS_srs_partition)/srs_partition/shift_ir/ir_VDD.csv:
+	$(MAKE) --no-print-directory shift-ir-partition CHECKS_DIR=$(HANDOFF_OWN_CHECKS_srs_partition) \
+	  PARTITION_DIR=$(HANDOFF_PARTITION_DIR)
+$(HANDOFF_OWN_CHECKS_hillock_srs)/hillock_srs/shift_ir/ir_VDD.csv:
+	$(MAKE) --no-print-directory shift-ir-top CHECKS_DIR=$(HANDOFF_OWN_CHECKS_hillock_srs) \
+	  PARTITION_DIR=$(HANDOFF_PARTITION_DIR) TOP_DIR=$(HANDOFF_TOP_DIR)
 
 # SPARE LISTS
 # The spare cells of each level from its final database, in
@@ -157,6 +187,8 @@ build/%/spares.tsv: build/%/final.odb scripts/spare_list.tcl
 # HAND-OFF
 # Every view of both levels, even after one has failed; the manifest lists
 # every file with its hash and the commit, and names the views that failed.
+# With a reference manifest each file is marked unchanged, changed, new or
+# missing against it.
 # The folder is emptied first, so that no view of an earlier run stays.
 HANDOFF_VIEW_TARGETS := $(foreach level,$(HANDOFF_LEVELS),\
   $(foreach view,$($(level)_VIEWS),handoff-$(level)-$(view)))
@@ -172,7 +204,8 @@ handoff:
 	    failed="$$failed $${target#handoff-}"; echo "hand-off view $${target#handoff-}: FAILED"; \
 	  fi; \
 	done; \
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --failed "$$failed"; \
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --failed "$$failed" \
+	  $(if $(HANDOFF_REFERENCE),--reference $(HANDOFF_REFERENCE)) || failed="$$failed manifest"; \
 	echo "hand-off: $$(( $$(date +%s) - start )) s, views not written:$${failed:- none}"; \
 	test -z "$$failed"
 

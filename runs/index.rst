@@ -249,6 +249,26 @@ clock tree. Area is the placed cell area without macros.
      - 0
      - 7,210 (42,788 cells)
      - ``area_recovery.rst``
+   * - eco-1 (first logic)
+     - hillock_srs
+     - metal-only change, routed and checked
+     - +25.3 (new flop)
+     - 0
+     - +8.4 (database read from DEF)
+     - 0
+     - 24, then 0 after the splice fixes
+     - 7,291 (43,442 cells)
+     - ``eco_release_1_2.rst``
+   * - eco-2 (release 1.2's logic)
+     - hillock_srs
+     - metal-only change, sign-off of the change (all but record)
+     - +40.6
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 7,291 (43,442 cells)
+     - ``eco_release_1_2.rst``
 
 Records that are not layout runs:
 
@@ -280,3 +300,6 @@ Records that are not layout runs:
    * - ``area_recovery.rst``
      - the causes of the cell growth worked off for release 1.1, with the
        attempts at the top's target
+   * - ``eco_release_1_2.rst``
+     - the metal-only change of release 1.2: base, nets, spares, held
+       routing and timing

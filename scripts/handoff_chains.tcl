@@ -35,11 +35,70 @@ proc scan_loads {net} {
         }
       } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         lappend found [list block $iterm $inverters]
+      } elseif {$pin eq "A2" && [regexp {^AO22} $master] && [is_spare $inst]} {
+        foreach load [spare_scan_loads $inst] {
+          lassign $load flop count
+          lappend found [list spare $flop [expr {$inverters + $count}] $inst]
+        }
       }
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend found [list port $bterm $inverters]
+      }
+    }
+  }
+  return $found
+}
+
+# SPARE SCAN FLOPS
+# A metal-only change may put a spare flop on a chain. Spare flops have no
+# scan pins, so a taken spare AO22 is their scan multiplexer (A1 scan enable,
+# A2 scan data) and its output reaches the flop's D through spare gates
+# alone. Only that path counts: a spare flop reached through any other cell
+# is no scan load.
+proc is_spare {inst} {
+  return [regexp {^spare_[0-9]+_[0-9]+$} [$inst getName]]
+}
+
+proc spare_inverts {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(AOI|OAI|NAND|NOR|INV|CKINV)} $master]} {
+    return 1
+  }
+  if {[regexp {^(AO|OA|BUF|HB)} $master]} {
+    return 0
+  }
+  error "spare gate [$inst getName] ($master) on a scan path has no known polarity"
+}
+
+proc spare_scan_loads {mux} {
+  set found {}
+  set visited [dict create]
+  set pending [list [list $mux 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item gate inverters
+    if {[dict exists $visited [$gate getName]]} {
+      continue
+    }
+    dict set visited [$gate getName] 1
+    set output [$gate getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set inverters [expr {$inverters + [spare_inverts $gate]}]
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![is_spare [$iterm getInst]]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(ASYNC_)?DFF} [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend found [list $inst $inverters]
+        }
+      } else {
+        lappend pending [list $inst $inverters]
       }
     }
   }
@@ -68,9 +127,9 @@ proc driving_port {net} {
   return {}
 }
 
-# A chain as a list of steps, each {flop INST}, {latch INST} or
-# {block ITERM ITERM} (a partition's chain between its scan pins), the port it
-# ends on and the inverters on its way.
+# A chain as a list of steps, each {flop INST}, {spare INST MUX}, {latch INST}
+# or {block ITERM ITERM} (a partition's chain between its scan pins), the port
+# it ends on and the inverters on its way.
 proc trace_chain {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -82,14 +141,18 @@ proc trace_chain {port} {
   while 1 {
     set loads [scan_loads $net]
     if {[llength $loads] != 1} {
-      set names [lmap load $loads {expr {[lindex $load 0] in {flop latch} ? [[lindex $load 1] getName] : [lindex $load 0]}}]
+      set names [lmap load $loads {expr {[lindex $load 0] in {flop spare latch} ? [[lindex $load 1] getName] : [lindex $load 0]}}]
       error "the chain from $port forks or breaks after [llength $steps] steps at [$net getName]: [llength $loads] scan loads ($names)"
     }
-    lassign [lindex $loads 0] kind object count
+    lassign [lindex $loads 0] kind object count mux
     incr inverters $count
     switch $kind {
       flop {
         lappend steps [list flop $object]
+        set net [[$object findITerm QN] getNet]
+      }
+      spare {
+        lappend steps [list spare $object $mux]
         set net [[$object findITerm QN] getNet]
       }
       latch {
@@ -184,9 +247,9 @@ if {$level eq "hillock_srs"} {
 }
 
 # DESCRIPTION
-# Each SDFH flop gives its scan data out on QN, so a chain inverts once a
-# flop and once an inverter. The polarity is that of scan_out against
-# scan_in.
+# Each SDFH flop and each spare flop gives its scan data out on QN, so a
+# chain inverts once a flop and once an inverting cell. The polarity is that
+# of scan_out against scan_in.
 set chains [open $out_dir/scan_chains.tsv.new w]
 set lockups [open $out_dir/scan_lockups.tsv.new w]
 puts $chains [join {chain level shift_clock scan_en scan_in scan_out length lockup_latches first last polarity} "\t"]
@@ -210,12 +273,16 @@ foreach port $ports {
   foreach step $steps {
     lassign $step kind object output
     switch $kind {
-      flop {
+      flop - spare {
         dict set stitched [$object getName] 1
         set name [string map {\\ {}} [$object getName]]
         set clock [shift_clock $name]
         set tree [functional_tree $name]
-        set enable [driving_port [[$object findITerm SE] getNet]]
+        if {$kind eq "spare"} {
+          set enable [driving_port [[$output findITerm A1] getNet]]
+        } else {
+          set enable [driving_port [[$object findITerm SE] getNet]]
+        }
         if {$enable eq {}} {
           error "the scan enable of $name comes from no port"
         }
