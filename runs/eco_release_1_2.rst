@@ -10,10 +10,11 @@ partition does not change. The RTL, bench, model and scripts of 1.1 stay as
 they were; the change is the patch ``eco/credit_stall_id.patch``, applied
 to a copy, and the scripted stage ``flow/eco.mk``.
 
-The runs below are the development runs in ``build/hillock_srs_eco`` at
-commits 1fd33c5 and 4ca6179, on a copy of release 1.1's clean-run build.
-The figures of the release are those of the clean run (``signoff_clean.rst``,
-Release 1.2).
+The first tries below are development runs in ``build/hillock_srs_eco`` at
+commit 1fd33c5, on a copy of release 1.1's clean-run build. The final
+figures are from the clean run of release 1.2 at 4ca6179
+(``signoff_clean.rst``, Release 1.2), whose changed top is identical to
+the last development run (final DEF sha256 1b551d59...).
 
 Base
 ----
@@ -224,6 +225,34 @@ group, func mode (SS setup, FF hold):
      - +87.8
      - +17.3
 
+The new paths themselves, func mode, with the SS clock arrival at each
+endpoint's flop (the clock leaf's 8 flops arrive between 512.2 and 513.2
+ps, the new flop at 513.2 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup (ps)
+     - hold (ps)
+     - clock arrival (ps)
+   * - ``spare_2_13/D`` (CREDIT_STALL)
+     - +87.8
+     - +58.4
+     - 513.2
+   * - ``u_csr.rdata[1]/D`` (read of ERROR[1], gated read clock)
+     - +237.4
+     - +57.4
+     - 506.4
+   * - ``u_csr.rdata[8]/D``, ``u_csr.rdata[9]/D`` (ID[15:8])
+     - +291.0, +301.4
+     - +80.3, +82.9
+     - 514.2, 514.5
+   * - ``u_csr.underflow_flag/SI`` (the chain after the new flop)
+     - +899.6
+     - +45.6
+     - 512.2
+
 The shift and BIST modes give the same hold within 0.4 ps; setup in shift
 is +320.8 ps or more. The read path crosses from the free clock to the
 gated read clock with +57.4 ps of hold. UNDERFLOW's twin path into bit 0
@@ -233,10 +262,10 @@ has no hold cell and +115.8 ps of hold in the base. The top's worst flow figures
 Checks on the changed top
 -------------------------
 
-The development sign-off run of the change (``build/so_eco``) passed
-``frozen`` (19 of 19), equivalence, placement, structure, crossings, grid,
-LVS, slack, clocks, electrical, corners, bench, coverage and drop. The own
-checks on it: flat timing +45.0 ps setup, +14.8 ps hold, shift hold across
+The clean run's sign-off of the change (``build/so_eco``) passed all 30
+checks, ``frozen`` (19 of 19: 48 nets rerouted, no cell added, removed,
+resized or moved), ``equiv`` (6 of 6) and ``rtl`` (7 of 7) among them. The
+own checks on it: flat timing +45.0 ps setup, +14.8 ps hold, shift hold across
 the partition pins +25.6 ps; the scan shift simulation shifted all 40
 chains (chain 7 with 1,305 flops) with no mismatch; the netlist BIST run
 and the four-state reset check passed.

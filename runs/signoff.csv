@@ -5,16 +5,16 @@ hillock_srs,bench_enqueue_rate,1.988
 hillock_srs,cell_area_um2,7293.5
 hillock_srs,core_area_um2,19183.2
 hillock_srs,die_area_um2,80874.8
-hillock_srs,excepted_endpoints,48305
+hillock_srs,excepted_endpoints,48313
 hillock_srs,exceptions,23
 hillock_srs,hold_slack_ns,0.013351
 hillock_srs,max_delays_ns,3.333
 hillock_srs,period_ns,1.111
-hillock_srs,power_mw,183.41
-hillock_srs,setup_slack_ns,0.057319
-hillock_srs,synth_cells,34231
-hillock_srs,timed_endpoints,101342
-hillock_srs,wire_length_um,592125
+hillock_srs,power_mw,183.414
+hillock_srs,setup_slack_ns,0.057309
+hillock_srs,synth_cells,34170
+hillock_srs,timed_endpoints,101345
+hillock_srs,wire_length_um,592621
 srs_partition,bench_dequeue_latency,7
 srs_partition,bench_dequeue_rate,1.988
 srs_partition,bench_enqueue_rate,1.988

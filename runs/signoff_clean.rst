@@ -7,6 +7,89 @@ counts (4 for each layout session and for synthesis, ``-j 4`` for the
 sign-off command, 3 for the own checks' sessions), and on a ``signoff run
 --release`` of each level on that run's layouts.
 
+Release 1.2
+-----------
+
+The run was made at commit 4ca6179 with ``SIGNOFF_FLAGS=--record`` in
+``/work/clean12``, build folder ``/var/cache/hillock-clean12``, and took
+4,381 s. It rebuilt release 1.1's two levels, whose final DEFs equal
+``release_1_1_base.sha256`` (the run's base check), made the change on the
+routed top (``eco_release_1_2.rst``) and signed off the partition and the
+change's configuration of the top. The changed top's final DEF is
+byte-identical to the last development run's (sha256 1b551d59...).
+
+.. code-block:: text
+
+   change: base against runs/release_1_1_base.sha256
+   build/hillock_srs/final.def: OK
+   build/srs_partition/final.def: OK
+   splice: 48 nets routed into build/hillock_srs_eco/spliced.def
+   routing violations after the patch: 0
+   SIGNOFF PASS srs_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       19 of 19 items passed
+   SIGNOFF PASS hillock_srs: 30 passed; not applicable: antenna, rebuilt, faults, record
+   flat timing PASS: hillock_srs (routed), worst setup +45.0 ps (func SS), worst hold +14.8 ps (func FF),
+     across the partition pins 214.2 and 17.1 ps, shift hold across the partition pins 25.6 ps (FF)
+   view error PASS: views at most +2.8 ps optimistic (tolerance 5.0 ps), 8 rows
+   static IR of the shift workload PASS: hillock_srs, VDD 0.304% and VSS 0.413% of 0.70 V (limit 2.1%)
+   scan shift simulation PASS: hillock_srs, 40 of 40 chains, 35417 bits compared, 0 mismatches, 0 unknown
+   memory BIST on the netlist PASS: hillock_srs, 24 macros, 2726 core cycles
+   own checks: 7 of 7 targets passed
+   5 passed, 0 failed
+   make signoff exit 0 after 4381 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - srs_partition
+     - hillock_srs with the change
+     - floor of release 1.2
+   * - setup, worst mode and corner
+     - +73.4 ps
+     - +57.3 ps
+     - +40 ps, +25 ps
+   * - hold, worst mode and corner
+     - +14.9 ps
+     - +13.4 ps
+     - +12 ps, +10 ps
+   * - static drop, functional workload
+     - 0.19%
+     - 1.81%
+     - 0.3%, 2.1%
+   * - power, functional workload
+     - 27.3 mW
+     - 183.4 mW
+     - limits
+   * - frozen: nets rerouted, cells added, removed, resized, moved
+     - \-
+     - 48, 0, 0, 0, 0
+     - the touched nets only
+   * - exceptions, excepted endpoints
+     - 2, 0
+     - 23, 48,313
+     - \-
+   * - cells of the synthesized reference (changed RTL)
+     - \-
+     - 34,170
+     - \-
+
+The partition's figures equal release 1.1's. At the top the worst setup
+and hold stay at the base's endpoints; the change's own paths are in
+``eco_release_1_2.rst``. With the change the timed endpoints grew by 3 (101,345)
+and the excepted endpoints by 8. A
+development sign-off of the change before the run failed only ``record``
+(48,313 excepted endpoints against 1.1's 48,305); the run's ``--record``
+renewed ``runs/signoff.csv``.
+
+Not checked
+~~~~~~~~~~~
+
+* The sign-off reported its antenna check as not applicable, and no
+  other antenna check was run.
+* The setup and hold of both levels rest on typical-only views of the
+  RAMs and banks, so they are estimates.
+
 Release 1.1
 -----------
 
@@ -113,7 +196,8 @@ Not checked
   other antenna check was run.
 * The setup and hold of both levels rest on typical-only views of the
   RAMs and banks, so they are estimates.
-* No metal-only ECO was made with the spare cells.
+* No metal-only ECO was made with the spare cells (release 1.2 made
+  the first).
 
 Release 1.0
 -----------
