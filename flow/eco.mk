@@ -88,3 +88,11 @@ eco-timing: $(ECO_TOP_DIR)/final.odb scripts/eco_timing.tcl
 	  || { tail -20 $(ECO_TOP_DIR)/logs/eco_timing_$$mode.log; exit 1; }; \
 	  tail -1 $(ECO_TOP_DIR)/logs/eco_timing_$$mode.log; \
 	done
+
+# PICTURES
+# The touched nets and the spares over the changed top, for the record.
+.PHONY: eco-pictures
+eco-pictures: $(ECO_TOP_DIR)/final.def flow/picture_eco.tcl
+	@QT_QPA_PLATFORM=offscreen LEVEL=hillock_srs BUILD_DIR=$(ECO_TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	PARTITION_DIR=$(PARTITION_DIR) $(OPENROAD) -gui -no_init flow/picture_eco.tcl < /dev/null \
+	> $(ECO_TOP_DIR)/logs/picture_eco.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/picture_eco.log; exit 1; }

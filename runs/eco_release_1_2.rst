@@ -170,6 +170,12 @@ the result with every wire and the fill.
      - \-
      - M1 to M4, V1 to V3
 
+.. image:: ../doc/images/eco_register_block.png
+   :width: 600
+
+Beside the register block (``make eco-pictures``, clean run of release
+1.2): clusters 1 (left) and 2 (right) with the touched nets.
+
 The first try kept out every shape of a stub net that touched its anchor
 pin, which hid long wires; the final keeps out only the via onto the pin
 and the M1 under it.
