@@ -15,6 +15,71 @@ show a passing verdict for that level and the same hashes as the current
 ``final.def``, ``final.gds`` and mode SDCs. A run that fails this is not
 used, and the views that need it are listed as not written.
 
+Release 1.2
+-----------
+
+``make handoff`` writes release 1.2 by default: the partition's views
+from ``build/srs_partition`` and ``build/so_partition``, the changed top's
+from ``build/hillock_srs_eco`` and ``build/so_eco``. ``make handoff
+RELEASE=1.1`` writes release 1.1's from the base top and a sign-off run of
+the base configuration in ``build/so_top`` (a run at d90e252, whose record
+is 1.1's). Both go to ``build/handoff``. Release 1.2's manifest marks each
+file ``unchanged``, ``changed``, ``new`` or ``missing`` against
+``runs/release_1_1_handoff.tsv``, release 1.1's own manifest.
+
+At f6b4b17, on the clean run of release 1.2 (``signoff_clean.rst``):
+
+.. code-block:: text
+
+   manifest: 44 files, 881 MB, commit f6b4b17c1cdc
+   manifest against runs/release_1_1_handoff.tsv: 23 unchanged, 21 changed, 0 new, 0 missing
+   hand-off: 166 s, views not written: none
+   model against flat timing PASS: hillock_srs, worst +0.37 ps (hrdata[13] setup register SS), tolerance 3.0 ps
+   model against flat timing PASS: srs_partition, worst +0.32 ps (cal_write[0] setup register SS), tolerance 3.0 ps
+   abstract against GDS PASS: hillock_srs, 611 pins, 661 shapes on M4 M6 M7 M9, outline 347.49 x 232.74 um
+   abstract against GDS PASS: srs_partition, 331 pins, 425 shapes on M5 M6, outline 167.454 x 85.05 um
+   hand-off checks: 2 of 2 targets passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - views against release 1.1
+     - files
+   * - changed, as the change must
+     - the top's GDS, both netlists, the three timing models and SPEFs,
+       the drop data and maps of both workloads, the spare list (19 spares
+       used) and the chain description (chain 7: 1,305 flops, polarity
+       ``inverted`` where 1.1 had ``same``, lockup latches after flops
+       1,141 and 1,229)
+   * - unchanged
+     - the top's abstract and its three SDCs; every view of the partition
+       but its SPEFs
+   * - changed in a header alone
+     - the partition's three SPEFs: the sign-off's extraction stamps its
+       ``*DATE`` line, and that line is the only difference from 1.1's
+       files (compared by ``diff`` with release 1.1's hand-off in its
+       clean-run build)
+
+The chain description follows a taken spare AO22's scan input through
+spare gates to its spare flop (``scripts/handoff_chains.tcl``). On release
+1.1's database the rule gives 1.1's chain files byte for byte; it fails as
+it should with the AO22 fed on A1 and with a gate that is no spare in the
+way.
+
+The rebuilt base
+~~~~~~~~~~~~~~~~
+
+In the same release run the base was signed off and handed off as release
+1.1 is, from a checkout of d90e252 on the clean run's build: ``signoff run
+signoff/hillock_srs.toml`` gave SIGNOFF PASS (30 checks, ``record`` 18 of
+18 against 1.1's record), and ``make handoff`` wrote all 44 files (275 s).
+Against release 1.1's manifest, 38 files are equal by hash and the six
+SPEFs differ in their ``*DATE`` line alone, so the rebuilt base is release
+1.1. Its manifest is ``runs/release_1_2_base_handoff.tsv`` and release
+1.2's is ``runs/release_1_2_handoff.tsv``, both written by
+``scripts/handoff_manifest.py``; with ``runs/release_1_1_base.sha256`` they
+are the reference for later changes.
+
 Views
 -----
 
