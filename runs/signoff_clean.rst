@@ -82,6 +82,26 @@ development sign-off of the change before the run failed only ``record``
 (48,313 excepted endpoints against 1.1's 48,305); the run's ``--record``
 renewed ``runs/signoff.csv``.
 
+The release run
+~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran on the partition and on the change's
+configuration of the top in the same checkout at commit f6b4b17, which
+adds the record and documents to 4ca6179, on the clean run's layouts
+(``build/so_partition_release``, ``build/so_eco_release``):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS srs_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       19 of 19 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS hillock_srs: 31 passed; not applicable: antenna, rebuilt, faults
+
+Nothing was open: ``tb/pending`` is empty. ``make handoff`` and ``make
+handoff-check`` passed at f6b4b17 on the same databases, and the rebuilt
+base was signed off and handed off as 1.1 (``handoff.rst``).
+
 Not checked
 ~~~~~~~~~~~
 
