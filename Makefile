@@ -25,7 +25,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 RTL := rtl/srs_pkg.sv $(filter-out rtl/srs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(sort $(wildcard macros/*.v))
 
-.PHONY: signoff signoff-partition signoff-top signoff-eco
+.PHONY: signoff signoff-partition signoff-top
 .PHONY: synth synth-partition synth-top equiv-partition equiv-partition-placed \
   early-partition early-top model bench mutants coverage sim doc-picture ci clean FORCE
 FORCE:
@@ -50,8 +50,8 @@ synth: synth-partition synth-top
 synth-partition: $(PARTITION_DIR)/synth.v
 synth-top: $(TOP_DIR)/synth.v
 
-PARTITION_SDC := constraints/srs_partition_func.sdc constraints/srs_partition_common.sdc
-TOP_SDC := constraints/hillock_srs_func.sdc constraints/hillock_srs_common.sdc
+PARTITION_SDC := constraints/srs_partition_func.sdc constraints/srs_partition_common.sdc constraints/srs_grade.sdc
+TOP_SDC := constraints/hillock_srs_func.sdc constraints/hillock_srs_common.sdc constraints/srs_grade.sdc
 
 $(eval $(call input_hash,$(PARTITION_DIR)/synth.hash,\
   $(RTL) $(PARTITION_SDC) $(SDC_HELPER) $(SYNTH_FILES),$(SYNTH_RUN) $(SYNTH_VERSION)))
@@ -110,9 +110,9 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/placed.odb
 	@test -f $@
 
 $(eval $(call input_hash,$(PARTITION_DIR)/early.hash,\
-  $(EARLY_PARTITION) $(wildcard constraints/srs_partition_*.sdc) $(wildcard signoff/srs_partition*.toml),))
+  $(EARLY_PARTITION) $(wildcard constraints/srs_partition_*.sdc) constraints/srs_grade.sdc $(wildcard signoff/srs_partition*.toml),))
 $(eval $(call input_hash,$(TOP_DIR)/early.hash,\
-  $(EARLY_TOP) $(wildcard constraints/hillock_srs_*.sdc) $(wildcard signoff/hillock_srs*.toml),))
+  $(EARLY_TOP) $(wildcard constraints/hillock_srs_*.sdc) constraints/srs_grade.sdc $(wildcard signoff/hillock_srs*.toml),))
 
 $(PARTITION_DIR)/early.log: $(PARTITION_DIR)/early.hash
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_PARTITION) --early $(EARLY_PARTITION) 2>&1 | tee $@.new
@@ -210,20 +210,16 @@ include scripts/checks.mk
 # SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-partition signoff-top
-# Release 1.2 is the partition and the top with its metal-only change: the
-# base top is rebuilt and checked against its record, the change is made on
-# it, and the own checks read the changed top.
 signoff:
 	@passed=0; failed=0; \
 	count() { if [ $$1 -eq 0 ]; then passed=$$((passed + 1)); echo "sign-off step $$2: passed"; \
 	  else failed=$$((failed + 1)); echo "sign-off step $$2: FAILED"; fi; }; \
 	status=0; $(MAKE) --no-print-directory signoff-partition || status=$$?; count $$status signoff-partition; \
 	status=0; $(MAKE) --no-print-directory gds-top power-sources || status=$$?; count $$status layout-top; \
-	status=0; $(MAKE) --no-print-directory eco-layout eco-synth || status=$$?; count $$status change-top; \
 	mkdir -p build; \
-	( $(MAKE) --no-print-directory own-checks TOP_DIR=$(ECO_TOP_DIR) > build/own_checks.log 2>&1; \
+	( $(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1; \
 	  echo $$? > build/own_checks.status ) & \
-	status=0; $(MAKE) --no-print-directory signoff-eco || status=$$?; count $$status signoff-top-change; \
+	status=0; $(MAKE) --no-print-directory signoff-top || status=$$?; count $$status signoff-top; \
 	wait; grep -v 'warning: \(overriding\|ignoring old\) recipe' build/own_checks.log; \
 	count $$(cat build/own_checks.status) own-checks; \
 	echo "$$passed passed, $$failed failed"; \
@@ -232,20 +228,12 @@ signoff:
 signoff-partition: gds-partition views-partition
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_PARTITION) --out build/so_partition $(SIGNOFF_FLAGS)
 
-# The base top of release 1.1, signed off alone.
 signoff-top: gds-top power-sources
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_TOP) --out build/so_top $(SIGNOFF_FLAGS)
-
-signoff-eco: eco-layout eco-synth eco-source power-sources
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF) --out build/so_eco $(SIGNOFF_FLAGS)
 
 # HAND-OFF
 # The views of both levels for the chip, and their checks.
 include flow/handoff.mk
-
-# ENGINEERING CHANGE OF RELEASE 1.2
-include eco/bench.mk
-include flow/eco.mk
 
 # CI
 # flow/flow.mk may add its own checks to CI_TARGETS.

@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "hclk",
@@ -86,9 +86,9 @@
       "+test=bist",
       "+test=dequeue",
       "+test=rank",
-      "+test=regs",
+      "+test=regs,revision",
       "+test=decrement",
-      "+test=long",
+      "+test=long,credit_stall",
       "+test=stress"
     ]
   },

@@ -1,11 +1,13 @@
 source /opt/signoff/sdc.tcl
+source constraints/srs_grade.sdc
 
 # CLOCKS
 # The tester staggers the four shift clocks by a quarter period.
-create_clock -name scan_clk0 -period 5000 -waveform {0 2500} [get_ports scan_clk0]
-create_clock -name scan_clk1 -period 5000 -waveform {1250 3750} [get_ports scan_clk1]
-create_clock -name scan_clk2 -period 5000 -waveform {2500 5000} [get_ports scan_clk2]
-create_clock -name scan_clk3 -period 5000 -waveform {3750 6250} [get_ports scan_clk3]
+foreach group {0 1 2 3} {
+  set rise [expr {$group * $shift_period / 4.0}]
+  create_clock -name scan_clk$group -period $shift_period \
+    -waveform [list $rise [expr {$rise + $shift_period / 2.0}]] [get_ports scan_clk$group]
+}
 source constraints/hillock_srs_common.sdc
 
 # MODE
@@ -18,6 +20,8 @@ set_case_analysis 0 [get_ports {clk hclk}]
 # SCAN PORTS
 # Each group's enable, the scan inputs of the chains that start in it and
 # the scan outputs of the chains that end in it, against its own shift clock.
+# The test pins have half the fabric period outside, as on the AHB-Lite side.
+set test_outside [expr {$fabric_period / 2.0}]
 foreach group {0 1 2 3} {
   set shift [at_mean_arrival scan_clk$group]
   set inputs [list "scan_en\[$group\]"]
@@ -30,9 +34,9 @@ foreach group {0 1 2 3} {
   }
   set inputs [get_ports $inputs]
   set outputs [get_ports $outputs]
-  set_input_delay {*}$shift -max 1111 $inputs
+  set_input_delay {*}$shift -max $test_outside $inputs
   set_input_delay {*}$shift -min 0 $inputs
-  set_output_delay {*}$shift -max 1111 $outputs
+  set_output_delay {*}$shift -max $test_outside $outputs
   set_output_delay {*}$shift -min 0 $outputs
 }
 
@@ -54,9 +58,9 @@ set_input_delay {*}$east -max 720 $east_inputs
 set_input_delay {*}$east -min 0 $east_inputs
 set_output_delay {*}$east -max 720 $east_outputs
 set_output_delay {*}$east -min 0 $east_outputs
-set_input_delay {*}$east -max 1111 $ahb_inputs
+set_input_delay {*}$east -max $test_outside $ahb_inputs
 set_input_delay {*}$east -min 0 $ahb_inputs
-set_output_delay {*}$east -max 1111 $ahb_outputs
+set_output_delay {*}$east -max $test_outside $ahb_outputs
 set_output_delay {*}$east -min 0 $ahb_outputs
 # The inputs reach only D pins and clock-gate enables, which scan_en masks.
 # The scan shift simulation changes them at random between the shift edges
@@ -69,8 +73,8 @@ set_false_path -to [concat $west_outputs $east_outputs $ahb_outputs]
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers,
 # which shift on scan_clk3. Bound rst_n to one core period and drop hold.
-set_max_delay 1111 -from [get_ports rst_n]
+set_max_delay $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # hresetn likewise, in one fabric period.
-set_max_delay 2222 -from [get_ports hresetn]
+set_max_delay $fabric_period -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]

@@ -406,32 +406,32 @@ gives both, and each covers the same endpoints.
      - \-
      - the March engine drives the banks for the whole run
    * - func, bist
-     - ``set_max_delay 1111`` and hold cut from ``scan_in``
+     - ``set_max_delay`` of one core period and hold cut from ``scan_in``
      - SI pins of 8 top flops and the 32 ``scan_in`` pins of the partitions
      - 40
      - SI is not loaded while ``scan_en`` is low. Group 3 chains start in the
        fabric tree, so the inputs are bounded like the resets.
    * - func, bist
-     - ``set_max_delay 1111`` and hold cut from ``scan_en``
+     - ``set_max_delay`` of one core period and hold cut from ``scan_en``
      - SE pins of 10,430 flops and 327 clock gates, and ``scan_en`` of the
        four partitions
      - 10,761
      - ``scan_en`` is held low in these modes and changes only between
        modes. Its hold is timed in shift.
    * - func, bist
-     - ``set_max_delay 1111`` and hold cut from ``rst_n``
+     - ``set_max_delay`` of one core period and hold cut from ``rst_n``
      - the core synchronizer's two reset pins, and the 134 outputs that
        ``rst_n`` gates (``ing_ready``, ``deq_ready``, the responses)
      - 136
      - asserted asynchronously and released through the synchronizer
    * - func, bist
-     - ``set_max_delay 2222`` and hold cut from ``hresetn``
+     - ``set_max_delay`` of one fabric period and hold cut from ``hresetn``
      - the fabric synchronizer's two reset pins
      - 2
      - as ``rst_n``, in one fabric period
    * - func, bist
-     - ``set_max_delay 1111 -ignore_clock_latency`` and hold cut from
-       ``clk`` to ``hclk``
+     - ``set_max_delay -ignore_clock_latency`` of one core period and hold
+       cut from ``clk`` to ``hclk``
      - D pins of the bridge's read data (32) and error flag, the first
        stages of its two synchronizers, and 1 SI pin where a chain steps
        from the core tree into the fabric tree
@@ -469,12 +469,12 @@ gives both, and each covers the same endpoints.
        shift while the chains shift (integration notes, Scan). There is no
        proof or assertion at the block.
    * - shift
-     - ``set_max_delay 1111`` and hold cut from ``rst_n``
+     - ``set_max_delay`` of one core period and hold cut from ``rst_n``
      - as in func
      - 136
      - as in func
    * - shift
-     - ``set_max_delay 2222`` and hold cut from ``hresetn``
+     - ``set_max_delay`` of one fabric period and hold cut from ``hresetn``
      - as in func
      - 2
      - as in func
@@ -544,8 +544,66 @@ crossing paths do carry data, and they stay bounded by their
 ``set_max_delay``. Two false paths lie inside one clock, the functional
 inputs and outputs in shift. The inputs' rests on the scan shift
 simulation, the outputs' on the chip alone. ``scan_out`` is timed in func
-and bist against ``clk`` with 111 ps outside, a budget of the sign-off
-configuration, since nothing reads it there. The testbench checks that every ready and response is low while ``rst_n``
+and bist against ``clk`` with a tenth of the period outside, a budget of
+the sign-off configuration, since nothing reads it there.
+
+Every bound and budget that follows the core period is derived from the
+period in ``constraints/srs_grade.sdc``, which both levels read, so that a
+speed grade is one number. The sign-off configurations give the same
+budgets as shares of the period. Release 2.0 changed these values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - value
+     - 900 MHz
+     - 1 GHz
+     - derived as
+   * - both
+     - ``clk`` period
+     - 1,111 ps
+     - 1,000 ps
+     - the grade
+   * - top
+     - ``scan_in``, ``scan_en`` and ``rst_n`` bounds (func, bist; ``rst_n``
+       also in shift)
+     - 1,111 ps
+     - 1,000 ps
+     - one core period
+   * - top
+     - crossings between ``clk`` and ``hclk``, both ways
+     - 1,111 ps
+     - 1,000 ps
+     - one core period
+   * - top
+     - ``scan_out`` outside in func and bist, SDC and sign-off
+       configuration
+     - 111 ps (0.111 ns)
+     - 100 ps (10%)
+     - a tenth of the core period
+   * - partition
+     - port budget outside in func and bist, SDC and sign-off
+       configuration
+     - 720 ps (0.72 ns)
+     - 650 ps (65%)
+     - 65% of the core period
+   * - partition
+     - time inside between the pins and the registers
+     - 356 ps
+     - 315 ps
+     - the period less the budget and 35 ps of uncertainty
+   * - partition
+     - ``scan_en`` outside in the flow's func timing
+     - 476 ps
+     - 365 ps
+     - the period less 35 ps and the 600 ps kept for the partition's tree
+
+These stay as they were, since their clocks do not change with the grade:
+``hresetn`` bound (one fabric period, 2,222 ps), AHB-Lite budgets and the
+test pins' budgets in shift (half the fabric period, 1,111 ps), the
+partition's budgets in shift (65% of 5,000 ps) and the east and west
+budgets (720 ps and 450 ps, the neighbours' own logic). The testbench checks that every ready and response is low while ``rst_n``
 is low. The liveness check of each row is in the run records (exceptions).
 
 Floorplan

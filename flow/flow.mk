@@ -59,7 +59,7 @@ define picture_step
 	> build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }
 endef
 
-FLOW_COMMON := flow/flow.mk flow/setup.tcl $(PNR_HOOKS)
+FLOW_COMMON := flow/flow.mk flow/setup.tcl constraints/srs_grade.sdc $(PNR_HOOKS)
 FLOORPLAN_SCRIPTS = flow/floorplan_$(1).tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/detail_place.tcl flow/picture.tcl \
   flow/ir_estimate.tcl scripts/chains.tcl

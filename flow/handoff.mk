@@ -5,24 +5,14 @@
 # here is committed.
 
 # RELEASES
-# Release 1.2 is the partition of release 1.1 and the top with its metal-only
-# change, as make signoff signs them off. RELEASE=1.1 writes release 1.1's
-# hand-off from the base top and its own sign-off run. Both are written to
-# the same folder, since the drop pictures name their data's paths, and
-# release 1.2 is compared file by file with release 1.1's manifest.
-RELEASE ?= 1.2
+# Release 2.0 is written from both levels as make signoff signs them off, and
+# compared file by file with release 1.2's manifest. Releases 1.0 to 1.2 are
+# written from their own commits.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SCRATCH ?= build/h_handoff
-ifeq ($(RELEASE),1.1)
-HANDOFF_TOP_DIR ?= build/hillock_srs
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
 HANDOFF_SIGNOFF_TOP ?= build/so_top
-else ifeq ($(RELEASE),1.2)
-HANDOFF_TOP_DIR ?= build/hillock_srs_eco
-HANDOFF_SIGNOFF_TOP ?= build/so_eco
-HANDOFF_REFERENCE ?= runs/release_1_1_handoff.tsv
-else
-$(error RELEASE=$(RELEASE): the hand-off is written for release 1.1 or 1.2)
-endif
+HANDOFF_REFERENCE ?= runs/release_1_2_handoff.tsv
 HANDOFF_PARTITION_DIR ?= $(PARTITION_DIR)
 HANDOFF_SIGNOFF_PARTITION ?= build/so_partition
 
@@ -133,7 +123,7 @@ handoff-$(1)-spares:
 	$$(call handoff_session,$(1),scripts/spare_list.tcl,spares,OUT=$$($(1)_OUT)/$(1)_spares.tsv)
 	@tail -1 $(HANDOFF_SCRATCH)/$(1)/spares.log
 
-$(HANDOFF_SCRATCH)/$(1)/$(1)_model.sdc: $$(wildcard constraints/$(1)_*.sdc) scripts/handoff_sdc.py
+$(HANDOFF_SCRATCH)/$(1)/$(1)_model.sdc: $$(wildcard constraints/$(1)_*.sdc) constraints/srs_grade.sdc scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff_sdc.py --no-driving-cells constraints/$(1)_func.sdc $$@
 endef

@@ -385,6 +385,7 @@ module hillock_srs
     .answer_valid (answer_valid),
     .answer_ok    (answer_ok),
     .underflow    (underflow),
+    .credit_stall ((|in_valid) & !credit_ok),
     .bist_busy    (bist_busy),
     .bist_done    (bist_done),
     .bist_result  (bist_result),

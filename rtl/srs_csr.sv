@@ -23,13 +23,14 @@ module srs_csr
   input  logic                         answer_valid,
   input  logic                         answer_ok,
   input  logic                         underflow,
+  input  logic                         credit_stall,
   input  logic                         bist_busy,
   input  logic                         bist_done,
   input  logic [BANKS+PORTS-1:0]       bist_result,
   input  logic                         sweep_busy
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h5352, 8'd1, 8'(RANKS)};
+  localparam logic [31:0] ID_VALUE = {16'h5352, 8'd2, 8'(RANKS)};
   localparam int SETTLE_CYCLES = 16;
   localparam int SETTLE_W = $clog2(SETTLE_CYCLES);
   localparam int HALF_W = PRESCALE_W / 2;
@@ -79,6 +80,7 @@ module srs_csr
   logic                    count_load;
   logic [PRESCALE_W-1:0]   load_value;
   logic                    underflow_flag;
+  logic                    credit_stall_flag;
   logic                    store_prescale;
   logic                    store_long;
   logic                    prescale_clk;
@@ -140,7 +142,7 @@ module srs_csr
       read_value[3:0] = {sweep_busy, |bist_result, bist_done, bist_busy};
     end
     if (read & hit_error) begin
-      read_value[0] = underflow_flag;
+      read_value[1:0] = {credit_stall_flag, underflow_flag};
     end
     if (read & hit_result) begin
       read_value[BANKS+PORTS-1:0] = bist_result;
@@ -375,6 +377,14 @@ module srs_csr
       underflow_flag <= 1'b0;
     end else begin
       underflow_flag <= underflow | (underflow_flag & !(store & hit_error & wdata[0]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_stall_flag <= 1'b0;
+    end else begin
+      credit_stall_flag <= credit_stall | (credit_stall_flag & !(store & hit_error & wdata[1]));
     end
   end
 

@@ -28,7 +28,7 @@ sdc = ["constraints/hillock_srs_bist.sdc"]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "bist"]
-output_ns = [0.0, 0.111]
+output_pct = [0.0, 10.0]
 
 [[macro]]
 name = "fakeram_256x64"

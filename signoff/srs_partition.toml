@@ -7,19 +7,12 @@ def = "build/srs_partition/final.def"
 gds = "build/srs_partition/final.gds"
 
 # Partition ports are registered on both sides, so the top's relay and the
-# spine wire get 65% of the cycle and the partition keeps 356 ps inside,
-# as at the east pins. Shift leaves the partition 1.75 ns of the 5 ns.
+# spine wire get 65% of the period in every mode, and the partition keeps
+# the rest less the uncertainty.
 [[timing.port]]
 name = "*"
-modes = ["func", "bist"]
-input_ns = [0.0, 0.72]
-output_ns = [0.0, 0.72]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.25]
-output_ns = [0.0, 3.25]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
 
 [[timing.port]]
 name = "*"
