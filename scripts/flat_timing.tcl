@@ -336,6 +336,25 @@ if {$level eq "hillock_srs"} {
 tee -file $report -append {report_tns -digits 2}
 tee -file $report -append {report_check_types -violators}
 
+# PORT PATHS
+# The east and west ports' worst paths in the functional mode, for the
+# budget tables: setup is read at SS and hold at FF.
+if {$level eq "hillock_srs" && $mode eq "func"} {
+  set groups [dict create east_in [list -from $east_inputs] east_out [list -to $east_outputs] \
+    west_in [list -from $west_inputs] west_out [list -to $west_outputs]]
+  set report $out_dir/ports_$corner.rpt
+  file delete $report
+  set file [open $out_dir/ports_$corner.txt w]
+  dict for {group points} $groups {
+    foreach delay {max min} {
+      tee -file $report -append [list report_checks -path_delay $delay {*}$points \
+        -format full_clock_expanded -digits 1]
+      puts $file [format "%-9s %-4s %8s" $group $delay [shown [worst $delay {*}$points]]]
+    }
+  }
+  close $file
+}
+
 set file [open $out_dir/${mode}_$corner.txt w]
 puts $file $figures
 close $file
