@@ -892,13 +892,31 @@ pins. The channels between the partitions have no clusters.
 Budgets
 -------
 
-East interface. 720 ps of input and output delay leave 1,111 - 720 - 35
-= 356 ps between the pins and the first or last register, so those
-registers sit within a few microns of the east pins, and nothing but a
-buffer stands between them and the pins.
+East interface. 720 ps of input and output delay leave 1,000 - 720 - 35
+= 245 ps between the pins and the first or last register at 1 GHz (356 ps
+at 900 MHz), so those registers sit within a few microns of the east pins,
+and nothing but a buffer stands between them and the pins. Both counts
+start at the mean clock arrival of the top's registers, so the derates
+take about 5% of the insertion delay from each side of the window: some
+48 ps at SS for setup and 28 ps at FF for hold (5% of about 480 and 280
+ps, the reference register late and the capturing one early, or the other
+way round).
 
-West interface. 450 ps leave 626 ps, enough for the skid buffer's select
-on the input side.
+East inputs' hold. On release 1.2's routed top, at FF, the east input
+registers are clocked 39.4 ps after the reference register that the
+budget counts from, and need 3.8 ps of hold and 8 ps of uncertainty, so
+their inputs must take at least 51.2 ps from the pin. Two 190 ps hold
+cells (HB3) stand there, which 1 GHz cannot carry: at SS the same paths
+would miss setup by 48 ps. We budget the hold instead within the clock
+arrivals that the sign-off allows at port registers, 50 ps of the mean
+(5% of the period): the east input registers take their clock from a tap
+of their own, aimed 30 ps ahead of the mean at SS, and a short buffer or
+two between pin and register covers the rest. Every picosecond that the
+capturing clock is early comes out of the setup window, so the aim stays
+well inside the bound.
+
+West interface. 450 ps leave 515 ps at 1 GHz, enough for the skid
+buffer's select on the input side.
 
 Partition boundary. Both sides of every partition port are registered,
 so a spine crossing gets a whole cycle less clock skew and setup.

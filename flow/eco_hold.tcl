@@ -59,9 +59,19 @@ set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
+# At the top the output buffers are kept as they are: the reset's path to
+# the east outputs runs through them with 245 ps at SS, and the repair had
+# slowed them for the hold of the registers' paths that share them.
+set output_buffers [get_cells -quiet output*]
+if {$level eq "hillock_srs"} {
+  set_dont_touch $output_buffers
+}
 global_route -start_incremental
 repair_hold [expr {$hold_floor + $flow_gap}] {*}[hold_misses_only]
 detailed_placement
+if {$level eq "hillock_srs"} {
+  unset_dont_touch $output_buffers
+}
 
 # Wires of every net on a new or moved cell are redone.
 set touched [dict create]

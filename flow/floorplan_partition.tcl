@@ -6,18 +6,16 @@ link_design $level
 read_flow_constraints
 
 # OUTLINE
-# The core is a 2:1 rectangle at 52% utilization, counting cells, taps and
-# macros, with every flop already taken as its scan twin.
-set utilization 0.52
-set aspect 2.0
-set tap_share 0.0045 ;# taps and endcaps, as found on the first layouts
+# The outline is release 1.2's, which the chip's floorplan holds: a core of
+# 3,061 sites by 307 rows. It was sized there as a 2:1 rectangle at 52%
+# utilization, and the floorplan check holds the netlist to 52 +- 1% of it,
+# counting cells, taps and macros with every flop as its scan twin.
 set core_margin 1.08
-lassign [scan_counted_area] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+set core_width [expr {3061 * $site_width}]
+set core_height [expr {307 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+lassign [scan_counted_area] cell_area macro_area
 puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
 
