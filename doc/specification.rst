@@ -6,8 +6,8 @@ Hillock-SRS is the shortest-remaining-size egress scheduler for sixteen
 cycle from the packet buffer, ranks each by the end host's remaining-size
 tag, keeps every flow in order through a hashed flow table, and holds the
 descriptors in per-port calendars of rank FIFOs until the egress arbiter
-dequeues them. The chip carries 32 copies. It is built in ASAP7 at 900 MHz
-as one top, ``hillock_srs``, with eight flow-table macros, and four copies
+dequeues them. The chip carries 32 copies. It is built in ASAP7 at 1 GHz
+(release 2.0; releases 1.0 to 1.2 ran at 900 MHz) as one top, ``hillock_srs``, with eight flow-table macros, and four copies
 of one hardened partition, ``srs_partition``, each with four calendar
 RAMs. The ports and registers are given in the interface note; this note
 gives the structure, the clocking, the floorplan and the budgets.
@@ -219,7 +219,7 @@ Clocks, resets and modes
      - period
      - modes
    * - ``clk``
-     - 1.111 ns
+     - 1.000 ns (1.111 ns up to release 1.2)
      - func, bist
    * - ``hclk``
      - 2.222 ns, asynchronous to ``clk``
@@ -907,13 +907,19 @@ registers are clocked 39.4 ps after the reference register that the
 budget counts from, and need 3.8 ps of hold and 8 ps of uncertainty, so
 their inputs must take at least 51.2 ps from the pin. Two 190 ps hold
 cells (HB3) stand there, which 1 GHz cannot carry: at SS the same paths
-would miss setup by 48 ps. We budget the hold instead within the clock
-arrivals that the sign-off allows at port registers, 50 ps of the mean
-(5% of the period): the east input registers take their clock from a tap
-of their own, aimed 30 ps ahead of the mean at SS, and a short buffer or
-two between pin and register covers the rest. Every picosecond that the
-capturing clock is early comes out of the setup window, so the aim stays
-well inside the bound.
+would miss setup by 48 ps. The sign-off allows the port registers 50 ps
+of the mean arrival (5% of the period) at every corner, and every
+picosecond that the capturing clock is early at SS comes out of the
+setup window. The east input registers hang on the free branch of shift
+group 3's tree, which runs 170 um of wire from the clock root to the east
+edge, so against the mean, which the registers behind the clock gates
+set, they are early at SS and late at FF (28 ps and 24 ps in the first
+routed top at 1 GHz). A tap 30 ps ahead of the mean put them 69 ps from
+it at SS and failed the sign-off's clock check, so they keep their tree
+branch. Their hold is met behind their own input buffer by the hold ECO,
+the input buffer and the register stay SLVT (the repairs had made them an
+HB cell and an RVT flop with twice the setup time), and the window left is
+narrower than the floors ask (run records, speed grade 2.0).
 
 West interface. 450 ps leave 515 ps at 1 GHz, enough for the skid
 buffer's select on the input side.
@@ -969,6 +975,29 @@ place of each macro's Liberty power, so they count each macro once.
 Hold buffers stay under 8% of cell area and SLVT cells at most 25% of the
 instances at each level.
 
+Threshold voltages
+------------------
+
+Release 2.0 keeps RVT as the base library. Synthesis maps to RVT and LVT
+(RVT first, so flops come out RVT), the clock trees are LVT buffers, and
+the repairs after placement may take any of the three. The first placement
+at 1 GHz put the partition at +31.5 ps and its routed timing at +37.1 ps
+in the sign-off, so the partition needs no plan of its own beyond what
+the repairs choose. At the top every path that misses at 1 GHz ends at a
+port, so the faster cells go there:
+
+* the buffers that sign-off wants at every switching port are SLVT
+  (BUFx2), since each port path has at most 245 ps inside the block;
+* the ten registers that capture the east inputs take the SLVT twin of
+  their flop, which has the same footprint, and they and their input
+  buffers are kept from the repairs;
+* the hold ECO leaves the output buffers alone, so the reset's path to the
+  east outputs keeps its SLVT buffer.
+
+SLVT stays at most 25% of the instances at each level, for leakage across
+32 copies. The shares of each threshold voltage, and leakage apart from
+dynamic power at the workload, are in the README against release 1.2.
+
 RTL freeze
 ----------
 
@@ -978,14 +1007,27 @@ above is derived from it. From here on an RTL change needs a reason from
 a report, a review or a failing test, and that reason goes into
 ``runs/``.
 
+Release 2.0 freezes its RTL at commit a8d48ab: release 1.2's RTL with the
+change of Changes after release folded in, and no change for timing. The
+first routed pass at 1 GHz missed only on port paths, whose causes were in
+the clock tree and the repairs, not in the logic (run records, speed grade
+2.0), so nothing called for a change in the RTL. Its files equal those of
+release 1.2 (f6b4b17 with ``eco/credit_stall_id.patch`` applied) byte for
+byte, as do the testbench and the reference model, so the function is
+release 1.2's cycle for cycle by construction and needs no proof beyond
+that comparison.
+
 Changes after release
 ---------------------
 
-After release 1.1 the design changes only by engineering change orders
+After release 1.1 the design changed only by engineering change orders
 (ECOs) made in the metal layers of its routed top, with the top's spare
-cells. The frozen RTL, bench, model and scripts stay as released, so that
-``make`` rebuilds the base. Each change is a patch in ``eco/`` that
-``make`` applies to a copy of the sources, and it cites this section.
+cells, each a patch that ``make`` applied to a copy of the sources. Release
+1.2 holds ECO-1 and ECO-2 below in that form (commit f6b4b17). Release 2.0
+is a new layout of both levels, at 1 GHz with the same function and the
+same slot in the chip, so the two changes are now part of the RTL, the
+testbench, the reference model and the design description, and ``eco/``
+has left the main line.
 
 .. list-table::
    :header-rows: 1
@@ -1004,6 +1046,14 @@ cells. The frozen RTL, bench, model and scripts stay as released, so that
      - lets the chip see that its packet buffer broke the hold rule of
        the ingress interface
      - release 1.2, metal only
+   * - 2.0
+     - ``clk`` at 1.000 ns, every core-period bound and budget derived from
+       it, SLVT port buffers and east input registers at the top, output
+       buffers kept by the hold ECO, the partition at release 1.2's outline
+     - a faster grade of the same block for the chip; the port cells
+       answer the east port paths that the first routed top at 1 GHz
+       missed (run records, speed grade 2.0)
+     - release 2.0, every mask; no RTL change
 
 ``CREDIT_STALL`` sets at the end of every core cycle in which the ingress
 register holds a descriptor that cannot leave because a port of the pair
@@ -1012,7 +1062,7 @@ start). Writing 1 to bit 1 clears it, and a set in
 the cycle of the clear wins, as for ``UNDERFLOW``. The core reset clears
 it. ``UNDERFLOW`` and every other register are unchanged.
 
-In the netlist the flag is a spare flop on the free clock's leaf of
+In release 1.2's netlist the flag is a spare flop on the free clock's leaf of
 ``UNDERFLOW``'s flop, with a spare AO22 as its scan multiplexer, in chain
 7 between ``u_csr.count_low[1]`` and ``u_csr.underflow_flag``. Synthesis
 had merged ``credit_ok`` into the ingress logic, so the stall is built

@@ -23,68 +23,6 @@ foreach inst [$block getInsts] {
 # every port path has at most 245 ps inside the block at 1 GHz.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_SL
 
-# PORT REGISTERS
-# The registers within four cells of a functional port take the SLVT twin
-# of their flop, which has the same footprint, for their clock-to-output
-# and setup time.
-proc port_registers {bterms} {
-  set found {}
-  foreach bterm $bterms {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} {
-      continue
-    }
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set pending [list [list $net 0]]
-    set seen [dict create]
-    while {[llength $pending]} {
-      lassign [lindex $pending 0] net depth
-      set pending [lrange $pending 1 end]
-      if {[dict exists $seen [$net getName]] || $depth > 4} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] isBlock]} {
-          continue
-        }
-        if {[string match SDF* $master]} {
-          if {($forward && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D")
-              || (!$forward && [$iterm isOutputSignal])} {
-            dict set found [$inst getName] $inst
-          }
-          continue
-        }
-        if {$forward && [$iterm isInputSignal]} {
-          foreach next [$inst getITerms] {
-            if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
-              lappend pending [list [$next getNet] [expr {$depth + 1}]]
-            }
-          }
-        } elseif {!$forward && [$iterm isOutputSignal]} {
-          foreach next [$inst getITerms] {
-            if {[$next isInputSignal] && [$next getNet] ne "NULL"} {
-              lappend pending [list [$next getNet] [expr {$depth + 1}]]
-            }
-          }
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-set swapped 0
-foreach inst [port_registers [$block getBTerms]] {
-  set name [[$inst getMaster] getName]
-  if {[regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL fast]} {
-    $inst swapMaster [[ord::get_db] findMaster $fast]
-    incr swapped
-  }
-}
-puts "port registers on SLVT: $swapped"
-
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um, while the tree runs on M5
 # with 19, so the stock value builds a tree far slower than the routed one.
@@ -311,51 +249,37 @@ foreach entry $bank_clocks {
   puts [format "%s: clock from %s through %s, %.1f ps at the slow corner (aim %.1f)" \
     [$bank getName] [[lindex $choice 0] getName] [$buffer getName] [lindex $choice 1] $tap_aim]
 }
-# EAST INPUT REGISTERS
-# The registers that capture the east inputs take their clock from a tap of
-# their own, 30 ps ahead of the mean arrival at SS. Their free branch is
-# early at SS and late at FF against the mean, which the registers behind
-# the clock gates set, so the inputs took hold cells at FF that their 245 ps
-# at SS could not carry (-13 ps in the first routed top at 1 GHz). Early at
-# both corners, they need less hold, and they stay within the sign-off's
-# 50 ps of the mean.
-set east_lead 30.0
+# EAST INPUTS
+# The ten registers that capture the east inputs take the SLVT twin of their
+# flop (same footprint), and they and the inputs' SLVT buffers are kept
+# from the repairs: the hold repair had swapped them to RVT flops with
+# twice the setup time (31 ps against 13 ps) and to HB cells (53 ps at SS),
+# where a hold buffer behind the input buffer costs less of the 245 ps.
 set east_inputs [lmap bterm [$block getBTerms] {
   expr {[string match deq_req_* [$bterm getName]] ? $bterm : [continue]}
 }]
-set east_registers [port_registers $east_inputs]
-set clock_pins [lmap inst $east_registers {$inst findITerm CLK}]
-set leaf [[lindex $clock_pins 0] getNet]
-set leaf_buffer [driving_buffer $leaf]
-if {$leaf_buffer eq {}} {
-  error "no tree buffer drives the east input registers"
+set east_cells {}
+foreach bterm $east_inputs {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set buffer [$iterm getInst]
+    lappend east_cells $buffer
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [string match SDF* [[$inst getMaster] getName]]} {
+        regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL fast
+        $inst swapMaster [[ord::get_db] findMaster $fast]
+        lappend east_cells $inst
+      }
+    }
+  }
 }
-set sum_x 0
-set sum_y 0
-foreach inst $east_registers {
-  lassign [$inst getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] clkbuf_tap_east_inputs]
-set net [odb::dbNet_create $block clknet_tap_east_inputs]
-$net setSigType CLOCK
-[$buffer findITerm Y] connect $net
-foreach pin $clock_pins {
-  $pin disconnect
-  $pin connect $net
-}
-$buffer setLocation [expr {$sum_x / [llength $east_registers]}] [expr {$sum_y / [llength $east_registers]}]
-$buffer setPlacementStatus PLACED
-set probe [get_pins [[lindex $east_registers 0] getName]/CLK]
-set choice [climb_tap $buffer [[$leaf_buffer findITerm A] getNet] $probe [expr {$mean - $east_lead}]]
-# The registers keep their SLVT flop: the hold repair had swapped them to
-# RVT flops with twice the setup time (31 ps against 13 ps).
-foreach inst $east_registers {
+foreach inst $east_cells {
   $inst setDoNotTouch 1
 }
-puts [format "east input registers (%d): clock from %s, %.1f ps at the slow corner (aim %.1f)" \
-  [llength $east_registers] [[lindex $choice 0] getName] [lindex $choice 1] [expr {$mean - $east_lead}]]
+puts "east input buffers and registers kept: [llength $east_cells]"
 
 # PARTITION ARRIVALS
 # The partition's slow-corner insertion delay comes from its own reports.
