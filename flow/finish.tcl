@@ -1,7 +1,8 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/closing.tcl
-# The hold ECO on the routes comes before the fill.
-load_step eco
+# The hold ECO on the routes, and at the top the setup ECO of the east
+# inputs, come before the fill.
+load_step [expr {$level eq "hillock_srs" ? "eco_setup" : "eco"}]
 read_closing_constraints
 set report $report_dir/final.rpt
 file delete $report

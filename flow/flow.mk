@@ -191,9 +191,9 @@ $(eval $(call content_stamp,$(TOP_DIR)/cts.stamp,\
   $(TOP_CTS_SCRIPTS) $(PARTITION_DIR)/reports/clock_insertion.rpt))
 $(eval $(call content_stamp,$(TOP_DIR)/route.stamp,\
   $(TOP_DIR)/repaired_shift.odb $(wildcard constraints/hillock_srs_*.sdc) $(FLOW_COMMON) \
-  $(ROUTE_SCRIPTS) flow/eco_hold.tcl))
+  $(ROUTE_SCRIPTS) flow/eco_hold.tcl flow/eco_setup.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/finish.stamp,\
-  $(TOP_DIR)/eco.odb $(wildcard constraints/hillock_srs_*.sdc) $(FLOW_COMMON) \
+  $(TOP_DIR)/eco_setup.odb $(wildcard constraints/hillock_srs_*.sdc) $(FLOW_COMMON) \
   $(FINISH_SCRIPTS)))
 $(eval $(call content_stamp,$(TOP_DIR)/gds.stamp,\
   $(TOP_DIR)/final.def $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/srs_partition.lef flow/gds.py flow/flow.mk))
@@ -206,7 +206,7 @@ $(TOP_DIR)/repaired_shift.odb: $(TOP_DIR)/cts.stamp
 	$(call layout_step,hillock_srs,flow/repair_shift.tcl,FLOW_SDC=constraints/hillock_srs_shift.sdc)
 
 # The hold ECO runs once for each mode that it repairs, on the database that
-# the run before left.
+# the run before left, and the setup ECO of the east inputs follows.
 ECO_FUNC := FLOW_SDC=constraints/hillock_srs_func.sdc ECO_FROM=routed ECO_TO=eco_func
 ECO_SHIFT := FLOW_SDC=constraints/hillock_srs_shift.sdc ECO_FROM=eco_func ECO_TO=eco
 
@@ -215,6 +215,7 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call layout_step,hillock_srs,flow/detail_route.tcl)
 	$(call layout_step,hillock_srs,flow/eco_hold.tcl,$(ECO_FUNC),_func)
 	$(call layout_step,hillock_srs,flow/eco_hold.tcl,$(ECO_SHIFT),_shift)
+	$(call layout_step,hillock_srs,flow/eco_setup.tcl,ECO_FROM=eco ECO_TO=eco_setup)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.stamp
 	$(call layout_step,hillock_srs,flow/finish.tcl)
@@ -224,7 +225,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.stamp
 	> $(TOP_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.odb
+$(TOP_DIR)/eco.odb $(TOP_DIR)/eco_setup.odb: $(TOP_DIR)/routed.odb
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 	@echo "layout hillock_srs: GDS"
