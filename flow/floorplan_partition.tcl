@@ -60,49 +60,11 @@ tapcell -distance $tap_distance \
   -row_min_width 14
 
 # PINS
-# Every pin is on the south edge, which faces the spine. The data groups
-# take the east half in the order of the data flow (enqueue, credits,
-# dequeue, responses), towards dispatch and egress at the east end of the
-# spine. Scan, BIST and configuration take the west half, and the clock and
-# reset sit in the middle.
-set west_groups {
-  {scan_en scan_in* scan_out*}
-  {bist_start bist_done bist_fail*}
-  {age_tick cfg_valid cfg_addr* cfg_data*}
-}
-set east_groups {
-  {enq_valid* enq_port* enq_rank* enq_word*}
-  {cal_write*}
-  {deq_valid* deq_port*}
-  {rsp_valid* rsp_empty* rsp_word*}
-}
-set middle [expr {$core_margin + $core_width / 2.0}]
-set_io_pin_constraint -pin_names {clk rst_n} \
-  -region bottom:[expr {$middle - 1.0}]-[expr {$middle + 1.0}]
-
-proc constrain_pin_groups {groups start end} {
-  set total 0
-  foreach group $groups {
-    incr total [llength [get_ports $group]]
-  }
-  set position $start
-  foreach group $groups {
-    set names [lmap port [get_ports $group] {get_full_name $port}]
-    set span [expr {($end - $start) * [llength $names] / double($total)}]
-    set_io_pin_constraint -pin_names $names \
-      -region bottom:[format %.3f $position]-[format %.3f [expr {$position + $span}]]
-    set_io_pin_constraint -pin_names $names -group -order
-    set position [expr {$position + $span}]
-  }
-  return $total
-}
-set pin_count [expr {2 \
-  + [constrain_pin_groups $west_groups [expr {$core_margin + 1.0}] [expr {$middle - 2.0}]] \
-  + [constrain_pin_groups $east_groups [expr {$middle + 2.0}] [expr {$core_margin + $core_width - 1.0}]]}]
-if {$pin_count != [llength [get_ports *]]} {
-  error "pin groups hold $pin_count of [llength [get_ports *]] ports"
-}
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Every pin is on the south edge, which faces the spine: the data groups in
+# the east half in the order of the data flow, scan, BIST and configuration
+# in the west half, and the clock and reset in the middle. The places are
+# release 1.2's.
+place_pins_from_plan flow/pin_plan_srs_partition.tsv
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-M6 -clock M4-M6

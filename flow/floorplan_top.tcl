@@ -34,7 +34,6 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_width [micron [$bank_master getWidth]]
 set bank_height [micron [$bank_master getHeight]]
 
-set spine_utilization 0.42
 set channel_limit 10.0
 set track_pitch 0.048 ;# M5, on which the partitions' pins lie
 set margin_x 1.296 ;# a whole number of sites and of M5 tracks
@@ -49,8 +48,13 @@ set east_x [expr {floor(($margin_x + $partition_width + $channel_limit) / $track
 set channel [expr {$east_x - $margin_x - $partition_width}]
 set core_width [expr {ceil((2 * $partition_width + $channel) / $site_width) * $site_width}]
 set spine_least [expr {$bank_height + 2 * $macro_halo + 8.0}]
-set spine_height [expr {max($spine_least, $spine_cells / $spine_utilization / $core_width)}]
-set spine_height [expr {ceil($spine_height / $row_height) * $row_height}]
+# The spine is release 1.2's, 222 rows, which the chip's floorplan holds;
+# the 1 GHz netlist is shown against the 42% it was sized for.
+set spine_height [expr {222 * $row_height}]
+if {$spine_height < $spine_least} {
+  error [format "spine of %.3f um is lower than a bank with its halos" $spine_height]
+}
+puts [format "spine utilization %.1f%%" [expr {100.0 * $spine_cells / $spine_height / $core_width}]]
 set core_height [expr {2 * $partition_height + $spine_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -129,23 +133,9 @@ tapcell -distance $tap_distance \
 # PINS
 # Ingress on the west edge and dequeue on the east edge, both within the
 # spine. AHB-Lite, test, clocks and resets on the south edge, with the clocks
-# in the middle under the channel and the resets beside them.
-set middle [expr {$die_width / 2.0}]
-set spine_pins [format "%.3f-%.3f" [expr {$spine_bottom + 1.0}] [expr {$spine_top - 1.0}]]
-set_io_pin_constraint -pin_names [lmap port [get_ports ing_*] {get_full_name $port}] \
-  -region left:$spine_pins
-set_io_pin_constraint -pin_names [lmap port [get_ports deq_*] {get_full_name $port}] \
-  -region right:$spine_pins
-set_io_pin_constraint -pin_names {clk hclk scan_clk0 scan_clk1 scan_clk2 scan_clk3} \
-  -region bottom:[format "%.3f-%.3f" [expr {$middle - 1.5}] [expr {$middle + 1.5}]]
-set_io_pin_constraint -pin_names {rst_n hresetn test_mode} \
-  -region bottom:[format "%.3f-%.3f" [expr {$middle + 1.5}] [expr {$middle + 4.0}]]
-set_io_pin_constraint \
-  -pin_names [lmap port [get_ports {hsel haddr* htrans* hwrite hsize* hready hwdata* hrdata* hreadyout hresp}] {get_full_name $port}] \
-  -region bottom:[format "%.3f-%.3f" [expr {$middle - 40.0}] [expr {$middle - 1.5}]]
-set_io_pin_constraint -pin_names [lmap port [get_ports {scan_en* scan_in* scan_out*}] {get_full_name $port}] \
-  -region bottom:[format "%.3f-%.3f" [expr {$middle + 4.0}] [expr {$middle + 40.0}]]
-place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+# in the middle under the channel and the resets beside them. The places are
+# release 1.2's.
+place_pins_from_plan flow/pin_plan_hillock_srs.tsv
 
 # ROUTING LAYERS
 # Signals up to M7; M8 and M9 carry only power.

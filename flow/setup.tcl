@@ -66,6 +66,60 @@ proc repair_hold {margin args} {
   reserve_hold_cells
 }
 
+# PIN PLAN
+# Both levels keep release 1.2's outline and pins, which the chip's
+# floorplan holds. Each signal pin goes where that release's LEF has it,
+# from the table that scripts/lef_pins.py wrote from the LEF, and every
+# signal port must have a row.
+proc place_pins_from_plan {plan} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set file [open $plan]
+  set rows [split [read $file] "\n"]
+  close $file
+  set placed {}
+  foreach row $rows {
+    if {$row eq "" || [string match "#*" $row]} {
+      continue
+    }
+    set fields [split $row "\t"]
+    switch -- [lindex $fields 0] {
+      outline {
+        lassign [lrange $fields 1 2] width height
+        if {abs([micron [$die dx]] - $width) > 0.001 || abs([micron [$die dy]] - $height) > 0.001} {
+          error [format "pin plan %s: outline %s x %s um, die %.4f x %.4f um" $plan $width $height \
+            [micron [$die dx]] [micron [$die dy]]]
+        }
+      }
+      pin {
+        lassign [lrange $fields 1 end] name direction use layer x0 y0 x1 y1
+        if {$use in {POWER GROUND}} {
+          continue
+        }
+        if {[$block findBTerm $name] eq "NULL"} {
+          error "pin plan $plan: no port $name"
+        }
+        if {$name in $placed} {
+          error "pin plan $plan: two shapes for $name"
+        }
+        place_pin -pin_name $name -layer $layer \
+          -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+          -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        lappend placed $name
+      }
+      default {
+        error "pin plan $plan: row not understood: $row"
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+      error "pin plan $plan: no row for port [$bterm getName]"
+    }
+  }
+  puts "pin plan: [llength $placed] pins from $plan"
+}
+
 # KIT VALUES
 set row_height 0.270
 set site_width 0.054
