@@ -102,9 +102,15 @@ proc place_pins_from_plan {plan} {
         if {$name in $placed} {
           error "pin plan $plan: two shapes for $name"
         }
-        place_pin -pin_name $name -layer $layer \
-          -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-          -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        # The shape is drawn in the database as given: a pin placed by its
+        # centre ends a unit past the die where its width is odd.
+        set bterm [$block findBTerm $name]
+        foreach bpin [$bterm getBPins] {
+          odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+        $bpin setPlacementStatus PLACED
         lappend placed $name
       }
       default {
