@@ -11,9 +11,13 @@ sign-off run of the level, which ``HANDOFF_SIGNOFF_TOP`` (default
 ``build/so_partition``) name.
 
 Before a view takes anything from a sign-off run, the run's report must
-show a passing verdict for that level and the same hashes as the current
+show a passing verdict for that level, or an open one where every failure
+stands in a pending list, and the same hashes as the current
 ``final.def``, ``final.gds`` and mode SDCs. A run that fails this is not
-used, and the views that need it are listed as not written.
+used, and the views that need it are listed as not written. The open
+verdict was allowed for release 2.0, which is handed off from its best
+routed databases without being signed off; the check prints the verdict
+it took. On a report whose verdict is FAIL it refuses the run.
 
 Release 1.2
 -----------

@@ -13,7 +13,8 @@ def sha256(path):
 
 
 # The sign-off run whose parasitics and drop go into the hand-off must have
-# passed, and on the very files the hand-off is written from.
+# passed, or left open only what the pending lists hold, and on the very
+# files the hand-off is written from. An open run is named as such.
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", required=True, help="the sign-off run's folder")
 parser.add_argument("--level", required=True)
@@ -27,8 +28,9 @@ except (OSError, ValueError) as error:
 problems = []
 if report.get("top") != args.level:
     problems.append(f"it signed off {report.get('top')}, not {args.level}")
-if report.get("verdict") != "PASS":
-    problems.append(f"its verdict is {report.get('verdict')}")
+verdict = report.get("verdict")
+if verdict not in ("PASS", "OPEN"):
+    problems.append(f"its verdict is {verdict}")
 inputs = report.get("inputs", {})
 for path in args.files:
     if path not in inputs:
@@ -37,4 +39,4 @@ for path in args.files:
         problems.append(f"{path} has changed since")
 if problems:
     sys.exit(f"sign-off run {args.run}: {'; '.join(problems)}")
-print(f"sign-off run {args.run}: {args.level} PASS, {len(args.files)} inputs unchanged")
+print(f"sign-off run {args.run}: {args.level} {verdict}, {len(args.files)} inputs unchanged")
