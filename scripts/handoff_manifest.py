@@ -56,11 +56,13 @@ if args.reference:
     if lines and lines[0].startswith("# commit "):
         reference_commit = lines[0].split()[2][:12]
     lines = [line for line in lines if not line.startswith("#")]
-    if not lines or lines[0] != "path\tbytes\tsha256":
+    # A manifest written against a reference has a fourth column, its state.
+    if not lines or lines[0] not in ("path\tbytes\tsha256", "path\tbytes\tsha256\treference"):
         sys.exit(f"manifest: {args.reference} is no manifest")
+    columns = len(lines[0].split("\t"))
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != 3 or len(fields[2]) != 64:
+        if len(fields) != columns or len(fields[2]) != 64:
             sys.exit(f"manifest: {args.reference}, row {number} not understood: {line}")
         reference[fields[0]] = fields[2]
     if not reference:
