@@ -3,9 +3,11 @@ Design review
 
 The findings R1 to R14 come from a review of the plan against the
 requirements before any design work. Each was shown with a failing case,
-and the plan was fixed. A second review of the plan gave the cases S1 to
-S6, and the review of the plan for release 1.1 (area recovery and spare
-cells) gave P1 to P5. The last column
+and the plan was fixed. A second review of the plan gave the cases T1 to
+T6, the review of the plan for release 1.1 (area recovery and spare
+cells) gave P1 to P5, and that of release 1.2's metal-only change Q1 to Q8
+(its scripts stand at commit f6b4b17). The review of the plan for release
+2.0, the 1 GHz grade, gave S1 to S7. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers
 each row.
 
@@ -88,32 +90,32 @@ each row.
      - minor
      - A per-port count at the east edge that never overstates, with ``deq_nonempty`` and ``deq_backlog`` and a stated request rule.
      - ``dequeue`` run
-   * - S1
+   * - T1
      - Holding a port while its credits are below what the pipeline can hold needs 68-entry input queues, or the port is held forever.
      - serious
      - A credit is taken when the descriptor leaves the ingress register, and the hold rises when fewer than 4 credits remain, which covers the two cycles of transfers it cannot yet see. Input queues stay at 12.
      - ``incast`` run
-   * - S2
+   * - T2
      - Eight-entry decrement queues overflow before ``deq_ready`` stops the arbiter: up to 16 decrements to one bank are in flight.
      - serious
      - Decrement queues of 24 with ``deq_ready`` falling at 6: 6 + 2 + 14 in flight fit.
      - ``decrement`` run; the table's overflow assertion
-   * - S3
+   * - T3
      - Two requests for a port holding two packets lower the count to zero while only one is returned, stranding the other.
      - serious
      - The east count is signed and each empty response adds one back; ``deq_nonempty`` needs a count above zero.
      - ``dequeue`` run
-   * - S4
+   * - T4
      - A long flow fills its rank FIFO and the port's input queue, the port is held, and short flows wait behind the longest.
      - serious
      - ``ing_port_hold_long`` holds tags at or above ``LONG_LIMIT`` 4 credits earlier, so 4 credits of each port stay for short descriptors.
      - ``long`` run
-   * - S5
+   * - T5
      - An AHB write in the first cycle after ``hresetn`` rises is acknowledged but lost, because the bridge is still in synchronous reset.
      - serious
      - The address phase is captured ahead of the synchronous reset, and ``hreadyout`` stays low until the captured access is served.
      - ``reset_fabric`` run
-   * - S6
+   * - T6
      - A BIST start is taken while a descriptor is between the ingress register and the table, and the descriptor is lost.
      - serious
      - A start first lowers both readies and waits 24 cycles, then is taken only if every stage from the skid buffer to the calendars is empty.
@@ -183,3 +185,38 @@ each row.
      - serious
      - The spare AO22 and a NOR2 form its scan multiplexer on scan_en[3], and it stands between two flops of its own leaf in chain 7 (1,305 flops, within the ten-flop balance). The chain description and the scan shift simulation follow the new length.
      - scan shift simulation of the changed netlist (40 of 40 chains); the hand-off's chain description
+   * - S1
+     - The locked files of release 2.0 (limits at 1.000 ns, the bench and model of release 1.2) break CI on any commit that does not also fold release 1.2's patch into the RTL, set every clock and budget to the new period and take the change's own targets out of the main line, and the sign-off's early runs hold each clock to the locked period, so a partial first commit fails CI with no pending row to cover it.
+     - serious
+     - One first commit holds all of it, gated by ``.ci/run`` itself rather than by three groups of the sign-off. It showed one more fault: the locked bench's run ``test=long,credit_stall`` fails at 1.000 ns (README, Status), which stands in ``tb/pending``.
+     - ``.ci/run`` at a8d48ab: 13 steps, bench, coverage and mutants open
+   * - S2
+     - Sizing the partition's outline again from the 1 GHz netlist moves the block's pins and the top's outline, which the chip's floorplan holds; keeping release 1.2's outline leaves only about 3% of cell-area growth inside the floorplan check's 52 +- 1 points.
+     - serious
+     - The outline is release 1.2's (3,061 sites by 307 rows), given in the floorplan script; faster cells come before bigger ones, and the synthesized partition is held to the check. The first pass had sized it again (14,279 um2, a top of 81,076 um2), which the sign-off's die-area goal showed.
+     - floorplan check: 52.12% in the clean run at 1f2339f; ``die_area_um2`` of both sign-off runs; ``runs/release_2_0_lef.txt``
+   * - S3
+     - The drop rises with the clock: 11% more dynamic power and the stated macro power scaled with it take the top from 1.81% towards 2.1%, and a grid redesign must keep the M9 straps that the top's LEF gives as supply pins.
+     - serious
+     - The drop was read first on the routed top at 1 GHz (1.77% at 83.0 mW of the top's own power) and stayed inside 2.1% and 0.3%, so the grid is release 1.2's and no strap moved. The clean run reads 2.00% at the top and 0.21% in the partition.
+     - ``ir`` of both sign-off runs of the clean run; the LEF comparison (supply pins unchanged)
+   * - S4
+     - A one-cycle-late aging promotion, the obvious fix of the partition's worst placed path, passes every run of the locked bench, since the model does not check rank order for an aged rank and the aging tests wait tens of cycles.
+     - serious
+     - No RTL change was made for timing: the partition met 1 GHz at placement (+31.5 ps) and routed (+37.1 ps in the sign-off), and the top's misses are port paths. The RTL, bench and model equal release 1.2's patched files byte for byte, so no proof beyond that comparison was needed.
+     - the specification, RTL freeze
+   * - S5
+     - A sign-off of release 1.0, 1.1 or 1.2 at its own commit against 2.0's locked files fails the lock check (both limits files, the bench and the model differ) and holds its timing to 1.000 ns, so "rebuildable" releases read as failing.
+     - minor
+     - The README says that each earlier release was signed off against the locked files of its time, which its own commit holds, and that a sign-off against 2.0's lock fails by design.
+     - README, Releases
+   * - S6
+     - Budgets written in nanoseconds in the sign-off configurations do not follow the period: ``scan_out``'s 0.111 ns in func and bist would fail a 100 ps budget, and the partition's 0.72 ns would leave it 245 ps inside.
+     - serious
+     - The SDCs derive every core-period value from ``constraints/srs_grade.sdc``, and the configurations give the same budgets as shares (``output_pct`` 10 for ``scan_out``, ``input_pct`` and ``output_pct`` 65 for the partition's ports).
+     - ``sdc`` of both sign-off runs; ``early`` in CI
+   * - S7
+     - The east inputs' hold cells of release 1.2 (161.6 ps at SS on the worst input) do not fit the 245 ps that 1 GHz leaves inside the block, and a capturing clock made early for hold comes out of the setup window and may break the sign-off's 50 ps bound on port registers.
+     - serious
+     - The hold need was measured on release 1.2's routed top (51.2 ps at FF) and budgeted with SLVT input buffers and registers and the hold ECO; a clock tap 30 ps ahead of the mean met setup but failed the clock check (69 ps), so it was dropped. The window left is narrower than the floors (README, open items).
+     - ``runs/speed_grade_2_0.rst``; ``clocks`` and ``slack`` of the top's sign-off

@@ -3,7 +3,7 @@ Hillock-SRS integration notes
 
 ``hillock_srs`` is a hard block of 347.490 x 232.740 um (80,875 um2) in
 ASAP7, and the chip places 32 copies of it. Each copy schedules sixteen
-egress ports at 900 MHz, takes its descriptors on the west edge, answers
+egress ports at 1 GHz (900 MHz up to release 1.2), takes its descriptors on the west edge, answers
 dequeue requests on the east edge and is programmed over AHB-Lite on the
 south edge. It draws its supplies only from bumps on its own M8 and M9
 mesh. These notes give what the chip needs to place, power, clock, reset,
@@ -158,7 +158,7 @@ Clocks
      - waveform
      - use
    * - ``clk``
-     - 1.111 ns (900 MHz)
+     - 1.000 ns (1 GHz); 1.111 ns up to release 1.2
      - 50% duty
      - func and bist; the core and the four partitions
    * - ``hclk``
@@ -318,12 +318,12 @@ path may take, minimum and maximum.
      - ``ing_*`` inputs and outputs
      - ``clk``
      - 0 to 450 ps
-     - 626 ps
+     - 515 ps
    * - east
      - ``deq_*`` inputs and outputs
      - ``clk``
      - 0 to 720 ps
-     - 356 ps
+     - 245 ps
    * - AHB-Lite
      - ``h*`` inputs and outputs
      - ``hclk``
@@ -338,7 +338,7 @@ path may take, minimum and maximum.
      - to the synchronizer and through gates to ``ing_ready``,
        ``deq_ready`` and the response outputs
      - none
-     - at most 1,111 ps from the pin, no hold
+     - at most 1,000 ps from the pin, no hold
      - \-
    * - ``hresetn``
      - to the synchronizer
@@ -348,19 +348,21 @@ path may take, minimum and maximum.
    * - ``scan_en``, ``scan_in``, in func and bist
      - static
      - none
-     - at most 1,111 ps from the pin, no hold
+     - at most 1,000 ps from the pin, no hold
      - \-
    * - ``scan_out``, in func and bist
      - no data
      - ``clk``
-     - 0 to 111 ps
+     - 0 to 100 ps
      - \-
 
 ``rst_n`` is the one input that reaches outputs through logic alone. A
-fall of ``rst_n`` arrives at ``deq_rsp_word0`` with 58.7 ps to spare at
-SS against the 1,111 ps bound less the 720 ps east budget (``so_top``), so
-a copy's readies and responses fall within about 332 ps of its ``rst_n``
-pin at SS.
+fall of ``rst_n`` must reach ``deq_ready`` and the responses within the
+1,000 ps bound less the 720 ps east budget and the uncertainty, 245 ps from
+the pin at SS: in the clean run of release 2.0 the worst such path, to
+``deq_rsp_word1[34]``, meets it with 10.4 ps to spare (``so_top`` at
+1f2339f), so a copy's readies and responses fall within about 235 ps of
+its ``rst_n`` pin at SS.
 
 .. list-table::
    :header-rows: 1
@@ -622,6 +624,40 @@ change, and the chip's timing and scan patterns must be taken again from
 The ECO took 19 of the top's 442 spares (clusters 1, 2, 3, 5, 7 and 9)
 and routed 48 nets, 545 um of new wire on M2 to M4. Software tells 1.2
 from 1.1 by ``ID[15:8]``.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz grade of release 1.2: the same function cycle
+for cycle at every port and register (``ID`` still reads 0x53520216), in
+the same slot of the chip, laid out anew at both levels. Every mask is
+new. The top's abstract keeps release 1.2's outline, signal pins and M9
+supply straps (``runs/release_2_0_lef.txt`` compares the two LEFs), so the
+chip's floorplan, bumps and routing to the block stand. A chip that holds
+1.2 must take again from 2.0's hand-off:
+
+* the timing models of both levels at 1 GHz, and the block's SDCs, whose
+  core-period bounds are now 1,000 ps and whose ``scan_out`` budget in
+  func and bist is 100 ps;
+* the netlists, parasitics, chain description and spare list, since the
+  cells and their order are new;
+* the power and drop figures: 204.7 mW for the block at the functional
+  workload (82.5 mW of the top's own, 30.55 mW for each partition; 183.4
+  mW in 1.2), of which 1.09 mW is the top's leakage, and a drop of 2.00%
+  at the top and 0.21% in the partition (1.81% and 0.19% in 1.2), within
+  the 2.1% and 0.3% that the chip's budget gives the block.
+
+Figures of release 1.2 that no longer hold: the period and every bound
+derived from it (the tables above give 2.0's), the power at the workload,
+the drop maps, the port budgets inside the block (245 ps at the east
+edge, 515 ps at the west edge), and the slack of both levels. The east and
+west budgets outside the block are unchanged in nanoseconds.
+
+Release 2.0 is not signed off: the locked testbench fails one run at
+1.000 ns for a reason of its own (README, Status), and the top's setup
+(+9.8 ps) stays under the floor of +25 ps that the grade asks for. The
+sign-off of the top is otherwise complete and its timing passes, so the
+views are written from its open run (``runs/handoff.rst``).
 
 Hand-off views
 --------------

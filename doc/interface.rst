@@ -24,7 +24,7 @@ by a register at the edge of the block, except where a row says otherwise.
    * - ``clk``
      - in
      - \-
-     - core clock, 900 MHz
+     - core clock, 1 GHz (900 MHz up to release 1.2)
    * - ``rst_n``
      - in
      - async

@@ -680,6 +680,14 @@ utilization over the core's width, (6,429.3 + 2,247.2) / 0.42 / 344.898
 The top's die area is 80,875 um2, which the limits can take as the goal
 on ``die_area_um2``.
 
+From release 2.0 both outlines, the top's spine of 222 rows and every
+signal pin are given: they are release 1.2's, which the chip's floorplan,
+bumps and routing to the block hold. The floorplan scripts place them from
+``flow/pin_plan_srs_partition.tsv`` and ``flow/pin_plan_hillock_srs.tsv``,
+tables of release 1.2's LEFs written by ``scripts/lef_pins.py``, and stop
+on any other outline or a port without a row. The 1 GHz netlists fill
+them to 52.12% (partition, floorplan check) and 42.1% (spine).
+
 Cell count
 ~~~~~~~~~~
 

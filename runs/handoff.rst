@@ -19,6 +19,32 @@ verdict was allowed for release 2.0, which is handed off from its best
 routed databases without being signed off; the check prints the verdict
 it took. On a report whose verdict is FAIL it refuses the run.
 
+Release 2.0
+-----------
+
+``make handoff`` writes release 2.0 from ``build/srs_partition`` and
+``build/hillock_srs`` with the clean run's ``so_partition`` (PASS) and
+``so_top`` (OPEN), and compares it with ``runs/release_1_2_handoff.tsv``.
+That manifest carries a fourth column, which the manifest script first
+refused ("is no manifest"); it now reads both forms. On the clean run of
+release 2.0 (``signoff_clean.rst``), in its checkout at 6019c48 with that
+script:
+
+.. code-block:: text
+
+   sign-off run build/so_top: hillock_srs OPEN, 5 inputs unchanged
+   hand-off: 95 s, views not written: none
+   abstract against GDS PASS: hillock_srs, 611 pins, 661 shapes on M4 M6 M7 M9, outline 347.49 x 232.74 um
+   abstract against GDS PASS: srs_partition, 331 pins, 425 shapes on M5 M6, outline 167.454 x 85.05 um
+   hand-off checks: 2 of 2 targets passed
+
+Of the 44 files, 3 equal release 1.2's by hash: both LEFs and the
+partition's list of lockup latches. The other 41 (GDS, netlists, timing
+models, SPEFs, SDCs, drop data, chain descriptions, spare lists) are new,
+as a new layout at 1 GHz must make them. ``runs/release_2_0_handoff.tsv``
+is the manifest, and ``runs/release_2_0_lef.txt`` compares both LEFs with
+release 1.2's pin plans: 0 rows differ at either level.
+
 Release 1.2
 -----------
 

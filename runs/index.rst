@@ -269,6 +269,156 @@ clock tree. Area is the placed cell area without macros.
      - 0
      - 7,291 (43,442 cells)
      - ``eco_release_1_2.rst``
+   * - grade-p1
+     - srs_partition
+     - GDS at 1 GHz, outline sized again
+     - +27.0
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 4,576 (28,636 cells)
+     - ``speed_grade_2_0.rst``
+   * - grade-t1
+     - hillock_srs
+     - GDS at 1 GHz, first pass
+     - -13.1
+     - -135.3
+     - +5.2
+     - 0
+     - 0
+     - 7,378 (43,772 cells)
+     - ``speed_grade_2_0.rst``
+   * - grade-t2
+     - hillock_srs
+     - GDS, SLVT hold cells only
+     - -44.7
+     - -428.6
+     - +5.8
+     - 0
+     - 0
+     - 7,410 (44,527 cells)
+     - ``speed_grade_2_0.rst``
+   * - grade-t3
+     - hillock_srs
+     - detailed route, LVT clock gates
+     - -86.4 (global route)
+     - \-
+     - +1.1
+     - 0
+     - 81
+     - \-
+     - ``speed_grade_2_0.rst``
+   * - grade-t4
+     - hillock_srs
+     - GDS, east tap, SLVT port cells, held output buffers
+     - +13.7
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 7,389 (44,143 cells)
+     - ``speed_grade_2_0.rst``
+   * - grade-t5
+     - hillock_srs
+     - GDS, t4 with SLVT east flops kept
+     - +9.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 7,392 (44,606 cells)
+     - ``speed_grade_2_0.rst``
+   * - grade-t6
+     - hillock_srs
+     - detailed route, three delay buffers per east input
+     - -98.6 (global route)
+     - \-
+     - +5.7
+     - 0
+     - 127
+     - \-
+     - ``speed_grade_2_0.rst``
+   * - grade-t7
+     - hillock_srs
+     - GDS, two delay buffers per east register
+     - +15.6
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 7,354 (43,983 cells)
+     - ``speed_grade_2_0.rst``
+   * - grade-t8
+     - hillock_srs
+     - detailed route, t7 with input buffers kept
+     - \-
+     - \-
+     - \-
+     - 0
+     - 58
+     - \-
+     - ``speed_grade_2_0.rst``
+   * - grade-t9
+     - hillock_srs
+     - GDS at release 1.2's outline, no tap (the clean run's top)
+     - -12.8
+     - -19.5
+     - +4.1
+     - 0
+     - 0
+     - 7,378 (43,932 cells)
+     - ``speed_grade_2_0.rst``
+   * - grade-t10
+     - hillock_srs
+     - GDS, tap 10 ps after the mean
+     - -11.5
+     - -26.6
+     - +10.2
+     - 0
+     - 0
+     - 7,340 (44,045 cells)
+     - ``speed_grade_2_0.rst``
+   * - grade-t11
+     - hillock_srs
+     - GDS, hold after the tree at 5 ps
+     - -26.0
+     - -63.2
+     - +7.1
+     - 0
+     - 0
+     - 7,352 (44,111 cells)
+     - ``speed_grade_2_0.rst``
+   * - grade-t12
+     - hillock_srs
+     - GDS, tap 10 ps ahead and hold at 5 ps
+     - -17.6
+     - -153.9
+     - +14.4
+     - 0
+     - 0
+     - 7,315 (43,780 cells)
+     - ``speed_grade_2_0.rst``
+   * - grade-t13
+     - hillock_srs
+     - GDS, tree buffered every 50 um
+     - -21.1
+     - -134.2
+     - -0.4
+     - 0
+     - 0
+     - 7,342 (43,688 cells)
+     - ``speed_grade_2_0.rst``
+   * - clean-2.0
+     - both levels
+     - sign-off, clean run at 1f2339f (partition PASS, top OPEN)
+     - +38.9 and +9.8 (sign-off)
+     - 0
+     - +15.0 and +11.2 (sign-off)
+     - 0
+     - 0
+     - 4,594 and 7,338 (28,441 and 43,522 cells)
+     - ``signoff_clean.rst``
 
 Records that are not layout runs:
 
@@ -303,3 +453,6 @@ Records that are not layout runs:
    * - ``eco_release_1_2.rst``
      - the metal-only change of release 1.2: base, nets, spares, held
        routing and timing
+   * - ``speed_grade_2_0.rst``
+     - the 1 GHz grade of release 2.0: release 1.2's port paths, the first
+       pass and the attempts at the top's east ports

@@ -7,6 +7,88 @@ counts (4 for each layout session and for synthesis, ``-j 4`` for the
 sign-off command, 3 for the own checks' sessions), and on a ``signoff run
 --release`` of each level on that run's layouts.
 
+Release 2.0
+-----------
+
+The run was made at commit 1f2339f with ``SIGNOFF_FLAGS=--record`` in
+``/work/clean23``, build folder ``/var/cache/hillock-clean23``, and took
+5,053 s. It built both levels at 1 GHz from the checkout, with release
+1.2's outlines and pins, the top's setup ECO of the east inputs (30 cells
+swapped, 44 nets rerouted, from -41.6 ps to +15.0 ps and better in the
+flow) and every own check.
+
+.. code-block:: text
+
+   SIGNOFF PASS srs_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       30 of 30 items passed
+   OPEN  bench        19 of 20 items passed (run/test=long,credit_stall)
+   OPEN  gatesim      22 of 24 items passed (the same run on both netlists)
+   SIGNOFF OPEN hillock_srs (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+     not applicable: frozen, antenna, rebuilt, faults, record
+   flat timing PASS: hillock_srs (routed), worst setup +13.4 ps (func SS), worst hold +12.8 ps (func FF),
+     across the partition pins 141.1 and 18.1 ps, shift hold across the partition pins 21.8 ps (FF)
+   view error PASS: views at most +2.7 ps optimistic (tolerance 5.0 ps), 8 rows
+   own checks: 7 of 7 targets passed
+   4 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - srs_partition
+     - hillock_srs
+     - floor of release 2.0
+   * - setup, worst mode and corner
+     - +38.9 ps
+     - +9.8 ps (``ing_valid[1]`` to the ingress clock gate's enable)
+     - +25 ps, missed at the top
+   * - hold, worst mode and corner
+     - +15.0 ps
+     - +11.2 ps (``deq_req_port1[3]`` to ``request_port_q[7]``)
+     - +10 ps
+   * - static drop, functional workload
+     - 0.21%
+     - 2.00%
+     - 0.3%, 2.1%
+   * - power, functional workload; leakage
+     - 30.55 mW; 0.530 mW
+     - 204.7 mW with the partitions; 1.093 mW
+     - limits
+   * - clock latency, port skew
+     - 196.6 ps, 15.5 ps
+     - 468.5 ps, 126.5 ps (registers and macros; the clock check passed)
+     - \-
+
+The worst setup paths of the top after the gate's are ``rst_n`` through
+the reset gates to ``deq_rsp_word1[34]`` (+10.4 ps) and the east inputs.
+The port tables of flat timing (``build/checks/hillock_srs/flat_timing``),
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at SS
+     - hold at FF
+   * - east inputs
+     - +24.2
+     - +12.8
+   * - east outputs
+     - +13.4
+     - +17.1
+   * - west inputs
+     - +23.9
+     - +17.4
+   * - west outputs
+     - +76.0
+     - +29.3
+
+``make handoff`` and ``make handoff-check`` ran on the same build at
+6019c48, which takes the top's open run for the hand-off
+(``handoff.rst``). ``signoff run --release`` was not run: the bench's open
+run would fail it.
+
 Release 1.2
 -----------
 
