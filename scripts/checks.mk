@@ -43,16 +43,17 @@ own-checks:
 	echo "own checks: $$passed of $$((passed + failed)) targets passed"; \
 	test $$failed -eq 0
 
-# $(call layout_check,SCRIPT,OUT_DIR,CHECK NAME,SETTINGS): one session of a
-# check script, whose last line is written to OUT_DIR/result.txt. A session
-# that ends without it, or runs past the limit, fails.
+# $(call layout_check,SCRIPT,OUT_DIR,CHECK NAME,SETTINGS[,SESSION]): one
+# session of a check script, whose last line is written to
+# OUT_DIR/result.txt. A session that ends without it, or runs past the
+# limit, fails. SESSION replaces the placer's session, check_session.
 SESSION_LIMIT_S := 3600
 define layout_check
 	@mkdir -p $(2)
 	@rm -f $(2)/result.txt
 	@status=0; \
 	$(4) OUT_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  timeout $(SESSION_LIMIT_S) $(call check_session,$(1)) > $(2)/session.log 2>&1 || status=$$?; \
+	  timeout $(SESSION_LIMIT_S) $(if $(5),$(5),$(call check_session,$(1))) > $(2)/session.log 2>&1 || status=$$?; \
 	if [ -f $(2)/result.txt ]; then cat $(2)/result.txt; \
 	else echo "$(3) FAIL: no result, see $(2)/session.log"; status=1; fi; \
 	exit $$status
@@ -62,20 +63,29 @@ endef
 # Both levels' netlists and SPEF, the partitions under their instance names,
 # in every mode at SS and FF. FLAT_EXTRA_SDC adds constraints after the
 # mode's. A SPEF path may hold the word CORNER (SS or FF), for sign-off's
-# extraction of each corner. FLAT_TIMER_SETTINGS holds the placer's timer
-# settings that match sign-off's timer.
+# extraction of each corner.
+# The flat timing runs in OpenSTA, the timer of the sign-off's sessions, so
+# that the port budgets count as the sign-off counts them. The placer's timer counts
+# an output's budget from its reference register's early arrival with
+# reconvergence credit, the sign-off's from the late arrival without it: on
+# release 2.0's routed top, with the sign-off's parasitics and the partitions'
+# views in both, the worst east output read +11.9 ps in the placer's timer and
+# +72.9 ps in the sign-off's, and the worst east input +11.2 and +16.3 ps.
+# FLAT_TIMER_SETTINGS holds the placer's timer settings that match sign-off's
+# timer, for the view error check, which runs in the placer's session.
 FLAT_TIMER_SETTINGS ?= tools/own_checks/timer.tcl
 FLAT_SETTINGS = PARTITION_NETLIST=$(PARTITION_NETLIST) PARTITION_SPEF=$(PARTITION_SPEF) \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) EXTRA_SDC=$(FLAT_EXTRA_SDC) \
-  TIMER_SETTINGS=$(FLAT_TIMER_SETTINGS)
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) EXTRA_SDC=$(FLAT_EXTRA_SDC)
+STA ?= sta
+sta_session = $(STA) -no_init -exit $(1)
 
 flat-timing:
 	$(call layout_check,scripts/flat_timing.tcl,$(CHECKS_DIR)/hillock_srs/flat_timing,flat timing,\
-	  LEVEL=hillock_srs $(FLAT_SETTINGS))
+	  LEVEL=hillock_srs $(FLAT_SETTINGS),$(call sta_session,scripts/flat_timing.tcl))
 
 flat-timing-partition:
 	$(call layout_check,scripts/flat_timing.tcl,$(CHECKS_DIR)/srs_partition/flat_timing,flat timing,\
-	  LEVEL=srs_partition $(FLAT_SETTINGS))
+	  LEVEL=srs_partition $(FLAT_SETTINGS),$(call sta_session,scripts/flat_timing.tcl))
 
 # PARTITION VIEW ERROR
 # The top timed with the partitions' views against the top timed flat, pin
@@ -88,7 +98,8 @@ view-error: view-error-partition
 
 view-error-partition:
 	$(call layout_check,scripts/view_error.tcl,$(CHECKS_DIR)/srs_partition/view_error,view error,\
-	  $(FLAT_SETTINGS) PARTITION_DIR=$(PARTITION_DIR) TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
+	  $(FLAT_SETTINGS) TIMER_SETTINGS=$(FLAT_TIMER_SETTINGS) PARTITION_DIR=$(PARTITION_DIR) \
+	  TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
 	  $(if $(VIEW_SS),VIEW_SS=$(VIEW_SS)) $(if $(VIEW_FF),VIEW_FF=$(VIEW_FF)))
 
 # STATIC IR OF THE SHIFT WORKLOAD

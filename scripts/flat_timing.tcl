@@ -57,7 +57,10 @@ proc verdict {line} {
 # corner a session as sign-off does, and judges the sessions' results.
 if {![info exists ::env(MODE)]} {
   set start [clock seconds]
-  set inputs [list $partition_netlist $timer_settings]
+  set inputs [list $partition_netlist]
+  if {$timer_settings ne ""} {
+    lappend inputs $timer_settings
+  }
   foreach corner $corners {
     lappend inputs [at_corner $partition_spef $corner]
   }
@@ -82,15 +85,28 @@ if {![info exists ::env(MODE)]} {
   set paths {}
   set worst [dict create setup {} hold {} setup_crossing {} hold_crossing {}]
   set shift_hold_crossing {}
+  # The six sessions run side by side, one thread each.
+  set running {}
   foreach mode $modes {
     foreach corner $corners {
       set name ${mode}_$corner
       file delete $out_dir/$name.txt
       set ::env(MODE) $mode
       set ::env(CORNER) $corner
-      set failed [catch {exec timeout $session_limit [info nameofexecutable] -no_init -exit \
-        [info script] > $out_dir/$name.log 2>@1} message]
-      if {$failed || ![file exists $out_dir/$name.txt]} {
+      lappend running $name [open [list | timeout $session_limit [info nameofexecutable] -no_init -exit \
+        [info script] > $out_dir/$name.log 2>@1] w]
+    }
+  }
+  unset ::env(MODE) ::env(CORNER)
+  set status [dict create]
+  foreach {name channel} $running {
+    dict set status $name [catch {close $channel}]
+  }
+
+  foreach mode $modes {
+    foreach corner $corners {
+      set name ${mode}_$corner
+      if {[dict get $status $name] || ![file exists $out_dir/$name.txt]} {
         lappend failures "$mode $corner did not finish (log $out_dir/$name.log)"
         continue
       }
@@ -135,7 +151,6 @@ if {![info exists ::env(MODE)]} {
       }
     }
   }
-  unset ::env(MODE) ::env(CORNER)
 
   set table [open $out_dir/slack.txt w]
   puts $table [format "%-6s %-3s %10s %10s %10s %10s %6s %6s %6s" mode corner setup hold \
@@ -169,12 +184,29 @@ if {![info exists ::env(MODE)]} {
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set platform_dir $::env(PLATFORM_DIR)
-set_thread_count 3
+
+# The script runs in the placer's session or in the bare timer, which reads
+# no LEF and takes its threads on the command line.
+set layout_session [llength [info commands read_lef]]
+if {$layout_session} {
+  set_thread_count 3
+}
+
+# A report to the log and to a file
+proc report_to {file append command} {
+  with_output_to_variable text $command
+  puts -nonewline $text
+  set channel [open $file [expr {$append ? "a" : "w"}]]
+  puts -nonewline $channel $text
+  close $channel
+}
 
 # CELLS AND MACROS
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+if {$layout_session} {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
 }
 # The files that sign-off reads, which leave out the kit's second copy of the
 # RVT simple cells at FF.
@@ -184,14 +216,19 @@ foreach vt {R L SL} {
   }
 }
 foreach macro {fakeram_256x64 fakeregfile_128x64} {
-  read_lef $platform_dir/lef/$macro.lef
+  if {$layout_session} {
+    read_lef $platform_dir/lef/$macro.lef
+  }
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 
 # TIMER
-# The placer's own settings that make its timer read as sign-off's, kept with
-# the other tool files.
-source $timer_settings
+# In the placer's session, its own settings that make its timer read as
+# sign-off's, kept with the other tool files. The sign-off's own timer
+# needs none.
+if {$timer_settings ne ""} {
+  source $timer_settings
+}
 
 # NETLISTS
 # The partitions stay modules of their own, so that each reads the SPEF of
@@ -199,7 +236,11 @@ source $timer_settings
 read_verilog $partition_netlist
 if {$level eq "hillock_srs"} {
   read_verilog $top_netlist
-  link_design -hier hillock_srs
+  if {$layout_session} {
+    link_design -hier hillock_srs
+  } else {
+    link_design hillock_srs
+  }
   set partitions [lmap partition {0 1 2 3} {get_cells u_part$partition}]
 } else {
   link_design srs_partition
@@ -236,8 +277,9 @@ foreach name [split [string trim $listed] "\n"] {
   if {$pin eq {}} {
     continue
   }
+  # the bare timer gives an unconnected pin the net NULL
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq {} || ([get_pins -quiet -of_objects $net -filter "direction == input"] eq {}
+  if {$net eq {} || $net eq "NULL" || ([get_pins -quiet -of_objects $net -filter "direction == input"] eq {}
       && [get_ports -quiet -of_objects $net] eq {})} {
     incr dangling
   }
@@ -327,14 +369,14 @@ dict set figures setup_points [worst_points max]
 dict set figures hold_points [worst_points min]
 
 set report $out_dir/${mode}_$corner.rpt
-tee -file $report {report_checks -path_delay max -format full_clock_expanded -digits 2}
-tee -file $report -append {report_checks -path_delay min -format full_clock_expanded -digits 2}
+report_to $report 0 {report_checks -path_delay max -format full_clock_expanded -digits 2}
+report_to $report 1 {report_checks -path_delay min -format full_clock_expanded -digits 2}
 if {$level eq "hillock_srs"} {
-  tee -file $report -append [list report_checks -path_delay max -through $ports -digits 2]
-  tee -file $report -append [list report_checks -path_delay min -through $ports -digits 2]
+  report_to $report 1 [list report_checks -path_delay max -through $ports -digits 2]
+  report_to $report 1 [list report_checks -path_delay min -through $ports -digits 2]
 }
-tee -file $report -append {report_tns -digits 2}
-tee -file $report -append {report_check_types -violators}
+report_to $report 1 {report_tns -digits 2}
+report_to $report 1 {report_check_types -violators}
 
 # PORT PATHS
 # The east and west ports' worst paths in the functional mode, for the
@@ -347,7 +389,7 @@ if {$level eq "hillock_srs" && $mode eq "func"} {
   set file [open $out_dir/ports_$corner.txt w]
   dict for {group points} $groups {
     foreach delay {max min} {
-      tee -file $report -append [list report_checks -path_delay $delay {*}$points \
+      report_to $report 1 [list report_checks -path_delay $delay {*}$points \
         -format full_clock_expanded -digits 1]
       puts $file [format "%-9s %-4s %8s" $group $delay [shown [worst $delay {*}$points]]]
     }
