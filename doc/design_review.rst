@@ -133,7 +133,7 @@ each row.
    * - P3
      - In shift the functional outputs are a false path with no proof or assertion at the block. A receiver on the chip that samples them while the chains shift takes garbage.
      - moderate
-     - None at the block, as in 1.0: timing them cost hold cells that broke the electrical limits and a functional setup path (``runs/exceptions.rst``). The integration notes ask the chip to keep those receivers in shift, and the README lists it open.
+     - None at the block, as in 1.0: timing them cost hold cells that broke the electrical limits and a functional setup path (``runs/exceptions.rst``). Timed again on release 2.0's top, only the AHB-Lite outputs missed (hold -12.0 ps at FF), and the hold cells that mended them moved the east inputs' setup below 0 ps. The integration notes ask the chip to keep those receivers in shift, and the README lists it open.
      - not covered at the block
    * - P4
      - An order of the chains set after placement, for example by a stitch after the tree, leaves ``chains.tsv``, the floorplan check's scan rules, the scan shift simulation, the shift-mode drop activity and the chain description on another order than the netlist.

@@ -51,7 +51,7 @@ has none.
      - x = 133.8 to 213.7 um; clocks at 173.8 to 175.2 um, resets and
        ``test_mode`` at 175.3 to 177.7 um
 
-Pin positions are from the routed top of the clean sign-off run
+Pin positions are from the routed top of the clean run at cf69ec8
 (``final.def``), and the abstract of the hand-off gives each one.
 
 Placement in the chip
@@ -59,9 +59,9 @@ Placement in the chip
 
 The block uses every layer over its whole outline. Signals route up to M7
 at the top and up to M6 inside the partitions. M7 runs vertically over the
-partitions too. It carries part of the top's signals there (37,981 um of
-M7 wire in all, ``so_top``) and the M7 supply straps that join the
-partitions' M6 supply pins. M8 and M9 carry only the supply mesh. The
+partitions too. It carries part of the top's signals there (33,911 um of
+M7 wire in all, ``so_top`` at cf69ec8) and the M7 supply straps that join
+the partitions' M6 supply pins. M8 and M9 carry only the supply mesh. The
 abstract therefore blocks M1 to M9 across the whole outline, and nothing
 of the chip's may be placed or routed over any part of the block, the
 partitions included. The chip's wires reach the block only at its pins, in
@@ -116,24 +116,25 @@ worst drop at both levels although the worst points lie apart.
      - block, worst rail
      - at 1.25 times the power
    * - functional
-     - 183.4 mW (``so_top``)
-     - 1.76%, 1.81% (``so_top``)
-     - 0.19%, 0.19% (``so_partition``)
-     - 2.00% (14.0 mV)
-     - 2.50% of 3%
+     - 205.2 mW (``so_top``)
+     - 1.95%, 2.01% (``so_top``)
+     - 0.21%, 0.21% (``so_partition``)
+     - 2.22% (15.5 mV)
+     - 2.78% of 3%
    * - scan shift
-     - 34.46 mW (own checks)
-     - 0.304%, 0.414% (own checks)
-     - 0.089%, 0.094% (own checks)
-     - 0.508%
-     - 0.635% of 3%
+     - 34.67 mW (own checks)
+     - 0.324%, 0.466% (own checks)
+     - 0.104%, 0.101% (own checks)
+     - 0.567%
+     - 0.709% of 3%
 
-Both workloads are static analyses at TT. The functional one is the
-testbench's sustained run and the shift one a pseudo-random fill shifted
-through every chain. The functional 183.4 mW is 262 mA at 0.70 V, about
-14.6 mA a VDD bump on average, and 5.87 W for 32 copies. The power and
-drop rest on the macros' typical-only models and on the budgets that the
-specification gives the macros for IR, so they are estimates. The sign-off
+The table is from the clean run at cf69ec8. Both workloads are static
+analyses at TT. The functional one is the testbench's sustained run and
+the shift one a pseudo-random fill shifted through every chain. The
+functional 205.2 mW is 293 mA at 0.70 V, about 16.3 mA a VDD bump on
+average, and 6.57 W for 32 copies. The power and drop rest on the macros'
+typical-only models and on the budgets that the specification gives the
+macros for IR, so they are estimates. The sign-off
 adds each macro's stated budget to the power of its Liberty model, so every
 macro counts for more than its budget (see the record Macro power in the
 drop analysis). We give the sign-off's figures, which lie on the safe
@@ -142,9 +143,8 @@ side.
 .. image:: images/ir_hillock_srs_func.png
    :width: 600
 
-The map is the top's functional drop of ``so_top``. The worst points lie
-in the spine, at the root buffer of a clock tree in the middle of the
-spine (VDD) and at table bank 5 (VSS).
+The map is the top's functional drop of ``so_top`` at cf69ec8. The worst
+points lie in the spine, at table bank 3 (VDD) and table bank 5 (VSS).
 
 Clocks
 ------
@@ -184,10 +184,10 @@ through lockup latches that rely on it (see Scan).
 
 The port budgets below count from the mean clock arrival at the block's
 registers, so the chip's tree must bring each clock pin early by the
-insertion delay of its tree. We measured the routed top of the clean
-sign-off run with the parasitics of ``so_top`` (run ``clock-insertion``).
-Arrivals are in ps from the clock's rising edge at the pin, taken midway
-between early and late.
+insertion delay of its tree. The table gives the sign-off's clock arrivals
+on the routed top of the clean run at cf69ec8 (``so_top``), in ps from the
+clock's rising edge at the pin. Each mean is taken over the tree's flops
+and lockup latches, as the sign-off takes it.
 
 .. list-table::
    :header-rows: 1
@@ -199,56 +199,50 @@ between early and late.
      - TT
      - FF
    * - ``clk``
-     - 10,344 top flops, mean (earliest to latest)
-     - 473.2 (448.0 to 509.4)
-     - 348.3 (328.6 to 378.6)
-     - 278.7 (261.7 to 304.3)
-   * - ``clk``
-     - partition ``clk`` pins
-     - 263.2 to 267.4
-     - 194.3 to 198.3
-     - 155.4 to 159.0
-   * - ``clk``
-     - partition registers, mean (estimate)
-     - 443.2 to 447.4
-     - 329.8 to 333.8
-     - 266.3 to 269.9
+     - 10,345 top flops, mean (earliest to latest)
+     - 488.0 (448.7 to 525.3)
+     - 357.4 (329.1 to 383.6)
+     - 284.8 (260.3 to 309.3)
    * - ``hclk``
      - 90 fabric flops
-     - 305.0
-     - 219.5
-     - 171.2
+     - 276.6
+     - 203.1
+     - 162.8
    * - ``scan_clk0``
      - top group 0
-     - 406.6
-     - 297.2
-     - 239.2
+     - 358.3
+     - 266.5
+     - 216.2
    * - ``scan_clk1``
      - top group 1
-     - 347.0
-     - 256.2
-     - 206.3
+     - 335.3
+     - 249.0
+     - 201.9
    * - ``scan_clk2``
      - top group 2
-     - 364.1
-     - 268.9
-     - 216.8
+     - 339.2
+     - 250.7
+     - 202.4
    * - ``scan_clk3``
      - top group 3 and the fabric
-     - 404.8
-     - 297.4
-     - 237.7
-   * - ``scan_clk<p>``
-     - registers of partition p (estimate)
-     - 390.5 to 425.0
-     - 291.8 to 315.3
-     - 236.8 to 256.2
+     - 409.7
+     - 297.2
+     - 236.2
 
-The registers at the ports lie within 19.3 ps of the mean at SS for
-``clk`` and within 2.1 ps for ``hclk`` (``so_top``). In shift the fabric's
-90 flops arrive 167.8 ps (SS) before the core flops of group 3, which
-share ``scan_clk3`` with them. Per-tree figures and the command are in the
-record Clock insertion of the routed top.
+The registers at the ports lie within 23.4 ps of the mean at SS for
+``clk`` and within 4.3 ps for ``hclk`` (``so_top`` at cf69ec8). In shift
+the fabric's 90 flops take ``scan_clk3`` about 149 ps (SS) and 88 ps (FF)
+before the core flops of group 3, which share the clock with them. The
+sign-off's clock check finds the farthest of them, ``u_bridge.wdata[22]``,
+146.4 ps before the mean of ``scan_clk3`` at SS, within its bound of
+250 ps.
+
+The partition's own tree takes a mean of 183.0 ps at SS from its ``clk``
+pin to its registers, with 22.1 ps between the earliest and the latest,
+and 137.9 ps at TT and 113.0 ps at FF (the partition's flow in the clean
+run at cf69ec8). The arrival at the partitions' ``clk`` pins was not
+measured on release 2.0's top. The record Clock insertion of the routed
+top gives the per-tree figures of release 1.1's top only.
 
 Resets
 ------
@@ -361,7 +355,7 @@ fall of ``rst_n`` must reach ``deq_ready`` and the responses within the
 1,000 ps bound less the 720 ps east budget and the uncertainty, 245 ps from
 the pin at SS: in the clean run of release 2.0 the worst such path, to
 ``deq_rsp_word1[54]``, meets it with 24.1 ps to spare (``so_top`` at
-da78658), so a copy's readies and responses fall within about 221 ps of
+cf69ec8), so a copy's readies and responses fall within about 221 ps of
 its ``rst_n`` pin at SS.
 
 .. list-table::
@@ -448,11 +442,11 @@ dequeue every calendar, until every east count is zero (all
        of port 4p + i
 
 After the run the calendars are empty, the flow table is swept and both
-readies rise again. A run takes about 2,700 ``clk`` cycles (3.0 us) from
+readies rise again. A run takes about 2,700 ``clk`` cycles (2.7 us) from
 the start to ``BIST_DONE``. On the routed netlist, polling ``STATUS``
 found ``BIST_DONE`` 2,726 core cycles after the start was answered, with
-``BIST_RESULT`` 0x000000 (own checks). Each register access takes about
-ten ``hclk`` cycles.
+``BIST_RESULT`` 0x000000 (own checks of the clean run at cf69ec8). Each
+register access takes about ten ``hclk`` cycles.
 
 Scan
 ----
@@ -489,7 +483,7 @@ lockup latches.
    * - 4, 5
      - top
      - ``scan_clk2``, then ``scan_clk1``
-     - 1,303, 1,304
+     - 1,304 each
      - 1 each
      - ``scan_clk1``
    * - 6
@@ -512,9 +506,9 @@ lockup latches.
      - ``scan_clk<p>``
 
 Chain lengths and latches are from the chain lists of both routed levels
-in the clean sign-off run (seven lockup latches at the top, none in the
+in the clean run at cf69ec8 (seven lockup latches at the top, none in the
 partitions). The scan shift simulation moved data through all 40 chains
-without a mismatch (own checks).
+without a mismatch (own checks of the same run).
 
 Each ``scan_en[k]`` enables the scan flops and clock gates of top shift
 group k and of partition k. Six top chains pass through two groups, so all
@@ -549,21 +543,31 @@ four enables must be high together while the chains shift.
 In shift, ``scan_en[k]`` and the ``scan_in`` bits of chains 2k, 2k+1 and
 of partition k may change from the rising edge of ``scan_clk<k>`` as the
 registers see it (the pin's edge plus the tree's insertion in Clocks) and
-must arrive within 1,111 ps of it. ``scan_out`` is timed for a capture
-outside at the next rising edge of its clock in the table, with 1,111 ps
-left to the tester. The worst hold in shift is +13.4 ps at FF, on a chain
-step inside the dispatch block. The worst from a scan input is 24.0 ps at
-FF, from ``scan_in[0]`` into the first flop of chain 0, and the worst into
-a partition 37.4 ps at FF, from ``scan_in[22]`` into partition 1
-(``so_top``).
+must arrive within 1,111 ps of it, half the fabric period. ``scan_out``
+is timed for a capture outside at the next rising edge of its clock in the
+table, with 1,111 ps left to the tester. The worst hold in shift is
++12.2 ps at FF, on a chain step in the flow table. The worst from a scan
+input is +22.4 ps at FF, from ``scan_in[1]`` into the first flop of chain
+1, and the worst into a partition +29.0 ps at FF, from ``scan_in[33]``
+into partition 3 (``so_top`` at cf69ec8).
 
 While the chains shift, the chip must not sample the block's functional
-outputs. The shift mode's false paths to those outputs rest on this. The
-block ignores its functional inputs while it shifts. The scan shift
-simulation with those inputs toggling between the shift edges compared
-27,428 bits on all 40 chains without a mismatch (own checks). In func and bist ``scan_out``
-carries no data. It is still timed there, against ``clk`` with 111 ps
-outside.
+outputs, which toggle with the shifted data. The shift mode's false path to
+those outputs rests on this. Timed in shift with their functional budgets
+against the shift clocks, the west and east outputs met setup and hold on
+release 2.0's routed top (worst hold +50.0 ps at FF), but the AHB-Lite
+outputs missed hold by 12 ps at FF, because the fabric's registers take
+``scan_clk3`` well ahead of the mean of its registers (see Clocks). The
+hold cells that mend them changed the top's layout enough to move its
+east inputs below 0 ps of setup, so the false path stays (the record Timing
+exceptions).
+
+The block ignores its functional inputs while it shifts, and they are a
+false path in shift too. The scan shift simulation with those inputs toggling
+between the shift edges compared 27,427 bits on all 40 chains without a
+mismatch (own checks of the clean run at cf69ec8). In func and bist
+``scan_out`` carries no data. It is still timed there, against ``clk``
+with 100 ps (a tenth of the period) outside.
 
 Spare cells and metal-only ECOs
 -------------------------------
@@ -665,9 +669,9 @@ Hand-off views
 ``make handoff`` writes the views of both levels into
 ``build/handoff/hillock_srs/`` and ``build/handoff/srs_partition/``, and a
 manifest with the size and hash of every file and the commit it was
-written from. The hand-off of the clean sign-off run holds 44 files
-(881 MB) with every view written, at the release commit d90e252, which
-adds only the sign-off record to 3e3959e.
+written from. The hand-off of release 2.0 holds 44 files (867 MB) with
+every view written. It was made on the build of the clean run, in its
+checkout at cf69ec8.
 
 .. list-table::
    :header-rows: 1
@@ -713,11 +717,18 @@ adds only the sign-off record to 3e3959e.
 
 The timing models carry no derate of their own. The chip must time them
 with the constraints' 5% early and late derates, as the top's sign-off
-times the partition's view. So timed, the top's models lie within 1.09 ps
-(SS) and 0.82 ps (FF) of flat timing of the routed levels at every port,
-and the partition's within 0.80 ps (SS) and 0.47 ps (FF). No model reads
-more than 0.37 ps optimistic. Without the derates the top's model reads
-up to 47.2 ps optimistic at SS.
+times the partition's view. So timed, the top's models lie within 1.22 ps
+(SS) and 0.65 ps (FF) of flat timing of the routed levels at every port,
+and the partition's within 0.49 ps (SS) and 0.44 ps (FF). No model reads
+more than 0.37 ps optimistic (the hand-off's model check at cf69ec8).
+Without the derates the top's model of release 1.1 read up to 47.2 ps
+optimistic at SS. That check on a bad input was not repeated for 2.0.
+
+Each corner's view is written in a layout session that has only that
+corner's libraries loaded. With several corners loaded, the fast view
+takes the slow corner's clock-to-output and hides hold misses at the top.
+In the partition's views of the clean run, ``clk`` to ``bist_done`` rises
+in 351.0 ps at SS and 191.5 ps at FF at the smallest load and slew.
 
 The table banks (``fakeregfile_128x64``) and calendar RAMs
 (``fakeram_256x64``) have a typical timing view only, which the
@@ -741,37 +752,49 @@ Open items and known limits
   and drop are estimates. The GDS has no layout for the macros.
 * Capture at speed on ``clk`` is not a signed-off mode. The shift mode leaves
   ``scan_en`` free, so the D paths are timed on the shift clocks too, but
-  the functional ports are false paths there.
+  the functional ports are false paths there (see Scan).
 * The drop analyses take the bumps as ideal sources. The package and the
   chip's bump network are outside them.
 * The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal
   to the cells' pins, with the partitions taken as their pins.
 * The sign-off's DRC ran on 168 of the top's 840 windows and on 36 of the
-  partition's 153, and did not judge 234,764 markers at the top in 16 rules
-  and 21,681 in the partition in 13 rules that the kit's stock blocks also
-  break (``so_top``, ``so_partition``).
-* The partition's timing views read at most 2.8 ps optimistic against flat
-  timing at the partition pins, and the flat timing of the whole top passes
-  (own checks).
-* The hold margins are thin: +13.4 ps at FF at the top (``so_top``),
-  +14.9 ps at FF in the partition (``so_partition``), and +17.1 ps across
-  the partition pins in flat timing, where the shift mode's worst is
-  +25.6 ps at FF (own checks). Setup keeps +57.3 ps at SS at the top and +73.4 ps in
-  the partition.
+  partition's 153, and did not judge 231,868 markers at the top in 16 rules
+  and 21,876 in the partition in 13 rules that the kit's stock blocks also
+  break (``so_top`` and ``so_partition`` at cf69ec8).
+* The partition's timing views read at most 2.3 ps optimistic against flat
+  timing at the partition pins (own checks of the clean run at cf69ec8).
+* The own check of flat timing runs in the sign-off's timer (OpenSTA).
+  The placer's timer, which ran it up to the clean run at da78658, counts
+  an output's budget from the early arrival of its reference register,
+  with reconvergence credit, and the sign-off's from the late arrival
+  without it. On the same database and parasitics of release 2.0's top the
+  worst east output reads +11.9 ps in the placer's timer and +72.9 ps in
+  the sign-off's.
+* The hold margins are thin: +12.2 ps at FF at the top (``so_top``) and
+  +15.0 ps at FF in the partition (``so_partition``). Setup keeps +16.3 ps
+  at SS at the top, on the east inputs and under release 2.0's floor of
+  +25 ps, and +38.9 ps in the partition. All four are from the clean run at
+  cf69ec8.
+* Across the partition pins flat timing read +17.1 ps of hold, and +26.2 ps
+  at FF in shift (own checks of the clean run at cf69ec8).
 * The block has no scan compression. 32 copies bring 1,280 chains of up
   to 1,304 flops, and joining or compressing them is the chip's choice.
-* The partition registers' clock arrivals add the partition's own
-  insertion to its pin's arrival, an estimate.
+* The clock arrival at the partitions' ``clk`` pins was not measured on
+  release 2.0's top, so that of the partition registers is known only from
+  the pin (see Clocks).
 
 Runs
 ----
 
-Every figure above comes from the clean sign-off run of release 1.1, made
-by ``make signoff`` in a fresh checkout of commit 3e3959e, and from the
-hand-off made after it in the same checkout at the release commit d90e252,
-which adds only the run's record. The folders are those of that checkout's
-``build``. The clock insertion run read them from another checkout of
-d90e252 and wrote into the same ``build``.
+Every figure above comes from the clean run of release 2.0, made by
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh checkout of commit
+cf69ec8 with an empty build folder, and from the hand-off made after it in
+the same checkout, unless it names another release. That run rebuilt the
+layouts of the clean run at da78658 unchanged (same netlists and DEF), and
+every sign-off figure but the simulators' run times came out equal. The folders are those of that checkout's ``build``. The section
+Release 1.2 and the figures named as release 1.1's come from the clean
+runs and hand-offs of those releases (the records Clean sign-off runs of
+both levels and Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -782,24 +805,21 @@ d90e252 and wrote into the same ``build``.
      - folder, commit
    * - routed top
      - the routed top and its chain list
-     - ``build/hillock_srs``, 3e3959e
+     - ``build/hillock_srs``, cf69ec8
    * - routed partition
      - the routed partition, its chain list and timing views
-     - ``build/srs_partition``, 3e3959e
+     - ``build/srs_partition``, cf69ec8
    * - ``so_top``
-     - sign-off of the routed top, SIGNOFF PASS (29 checks)
-     - ``build/so_top``, 3e3959e
+     - sign-off of the routed top, SIGNOFF OPEN (25 passed, and bench,
+       coverage, mutants and gatesim open)
+     - ``build/so_top``, cf69ec8
    * - ``so_partition``
      - sign-off of the routed partition, SIGNOFF PASS (28 checks)
-     - ``build/so_partition``, 3e3959e
+     - ``build/so_partition``, cf69ec8
    * - own checks
-     - shift drop, scan shift, netlist BIST, view error and flat timing on
-       both routed levels
-     - ``build/checks``, 3e3959e
-   * - ``clock-insertion``
-     - clock insertion of the routed top at SS, TT and FF, on the files
-       above
-     - ``build/h_docs/clock_insertion``, d90e252
+     - shift drop, scan shift, netlist BIST, four-state reset, cell shares,
+       view error and flat timing on both routed levels (7 of 7 passed)
+     - ``build/checks``, cf69ec8
    * - hand-off
      - ``make handoff`` and ``make handoff-check`` on the files above
-     - ``build/handoff``, ``build/h_handoff``, d90e252
+     - ``build/handoff``, ``build/h_handoff``, cf69ec8

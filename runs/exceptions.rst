@@ -182,3 +182,56 @@ Not checked
 * Nothing checks the environment that the three false paths inside one
   clock rely on.
 * The script counts at the slow corner only, as the audit does.
+
+Release 2.0: the outputs in shift timed again
+---------------------------------------------
+
+On release 2.0's routed top (the clean run at da78658) we timed the
+functional outputs in shift once more, with their functional budgets
+against the shift clocks and without the false path, in the sign-off's
+timer with its parasitics. Setup met everywhere. Hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - reference
+     - worst hold at FF
+   * - east (``deq_*``)
+     - mean of ``scan_clk3``
+     - +50.0 ps (``deq_backlog[4]``)
+   * - west (``ing_*``)
+     - mean of ``scan_clk0``
+     - +153.1 ps (``ing_ready``)
+   * - AHB-Lite
+     - mean of ``scan_clk3``
+     - -12.0 ps (``hrdata[12]``)
+   * - AHB-Lite
+     - clock pin of the ``hreadyout`` register
+     - +60.2 ps in the placer's timer
+
+The AHB-Lite outputs leave from the fabric's 34 answer registers, which
+take ``scan_clk3`` through the fabric's short tree 80 to 90 ps (FF) ahead
+of the mean of ``scan_clk3``'s registers, most of which are the core's
+group 3. Two ways were tried on a copy of that layout (run ``shift-out``):
+
+* Counted from the ``hreadyout`` register, every output met hold with no
+  change to the layout, but the sign-off's sdc check then wants a shift
+  budget for each output, counted from the mean of the clock, and found
+  the AHB-Lite outputs at [0.139, 1.25] ns against it. The specification
+  gives no budget for the functional ports in shift, and a minimum of
+  139 ps would be one that this layout sets, so this was not kept.
+* Counted from the mean, with budgets of their functional values in the
+  sign-off configuration, the shift repair put 35 to 43 more hold cells on
+  the AHB-Lite outputs. Left free, it hung HB2 cells on the pins behind the
+  output buffers (``hold10525/Y`` 31.3 fF against 23.0 fF, slew 0.73 ns
+  against 0.32 ns). With the port buffers kept, the cells went in front
+  of them and the electrical check passed, but the new cells moved the
+  routes enough that the east input ``deq_req_valid[1]`` missed setup by
+  1.9 ps at SS, where the east inputs' worst had been +16.3 ps. The top's
+  east inputs move by several ps with any change of the layout (the record
+  Speed grade 2.0).
+
+The false path to the outputs in shift therefore stays, without proof or
+assertion, as an open item. Both trials' constraints were left out of the
+repository.

@@ -245,11 +245,81 @@ Bad inputs
      - the TT view in place of the SS view
      - input setup +36.9 ps, hold +31.5 ps, clock to output +136.6 ps optimistic
 
+The sign-off's timer, release 2.0
+--------------------------------
+
+On release 2.0's routed top the flat check read +10.7 ps of setup, on
+``u_egress.deq_backlog[15]`` to its pin, a path that the top's sign-off
+reads at +75.8 ps. The difference is not the flat netlist. Timed at the top
+level with the sign-off's parasitics and the partitions' views, the
+placer's timer reads the path at +14.9 ps too. Both timers take the same
+reference register from ``at_mean_arrival``, but for an output budget the
+placer's timer counts from that register's early arrival and gives
+reconvergence credit for the tree that it shares with the launching
+register, while the sign-off's timer (OpenSTA in OpenROAD) counts from the
+late arrival with no credit. Port paths then differ in both directions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst path at SS, top level, sign-off's parasitics
+     - placer's timer
+     - sign-off
+   * - east output, ``word_q[22]`` to ``deq_rsp_word0[22]``
+     - +11.9
+     - +72.9
+   * - east input, ``deq_req_port0[1]``
+     - +11.2
+     - +16.3
+   * - west input, ``ing_valid[1]`` to the ingress gate's enable
+     - +48.7
+     - +53.9
+   * - ``rst_n`` to ``deq_rsp_word1[54]``
+     - +24.1
+     - +24.1
+
+The check now runs in OpenSTA (the bare timer of the sign-off's sessions,
+version 3.1.0), its six mode-corner sessions side by side with one thread
+each. OpenROAD's own session read the flat netlists under ``link_design
+-hier`` far slower (one session was still running after 12 minutes) and
+was left. On the databases of the clean run at da78658 (run ``flat-sta``,
+in a checkout of fc82e70 whose build holds copies of that run's results):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placer's timer
+     - OpenSTA
+   * - worst setup
+     - +10.7 (``deq_backlog[15]``, func SS)
+     - +17.2 (``deq_req_port0[1]``, func SS)
+   * - worst hold
+     - +12.8 (func SS)
+     - +14.7 (func FF)
+   * - across the partition pins, setup and hold
+     - +109.8 and +17.7
+     - +116.5 and +17.1
+   * - shift hold across the partition pins
+     - +26.7
+     - +26.2
+   * - time
+     - 55 s
+     - 392 s
+
+The worst setup is now the path that limits the top's sign-off, read
+0.9 ps apart (the flow's extraction against the sign-off's). With the
+margins of ``tests/cases/flat_timing_margins.sdc`` the check failed (setup
+-347.8 ps, hold -127.0 ps, func SS). The bare timer gives an unconnected
+pin the net ``NULL``, which the count of dangling drivers now takes as no
+net (1,486 in both timers).
+
 Not checked
 -----------
 
 * The view error is measured in the placer's timer only, in func. Shift
-  and bist were not compared, nor the views in OpenROAD.
+  and bist were not compared, nor the views in OpenROAD. Its port paths
+  are not among the pins it compares.
 * The sign-off's Liberty copies differ from the kit's in the clock gates
   alone (no condition on the clock arcs). Read in place of the kit's, they
   changed no slack of the partition in bist at SS. The top was not tried.

@@ -27,30 +27,31 @@ Release 2.0
 ``so_top`` (OPEN), and compares it with ``runs/release_1_2_handoff.tsv``.
 That manifest carries a fourth column, which the manifest script first
 refused ("is no manifest"); from 64d3d0b it reads both forms. On the clean
-run of release 2.0 (``signoff_clean.rst``), in its checkout at da78658
-with the run's record in place:
+run of release 2.0 (``signoff_clean.rst``), in its checkout at cf69ec8:
 
 .. code-block:: text
 
    sign-off run build/so_top: hillock_srs OPEN, 5 inputs unchanged
-   manifest: 44 files, 867 MB, commit da78658ffcc4 dirty
+   manifest: 44 files, 867 MB, commit cf69ec8a9afa
    manifest against runs/release_1_2_handoff.tsv: 3 unchanged, 41 changed, 0 new, 0 missing
-   hand-off: 113 s, views not written: none
+   hand-off: 121 s, views not written: none
    model against flat timing PASS: hillock_srs, worst +0.37 ps (hrdata[2] setup register SS), tolerance 3.0 ps
    model against flat timing PASS: srs_partition, worst +0.14 ps (rsp_word[25] setup register FF), tolerance 3.0 ps
    abstract against GDS PASS: hillock_srs, 611 pins, 661 shapes on M4 M6 M7 M9, outline 347.49 x 232.74 um
    abstract against GDS PASS: srs_partition, 331 pins, 425 shapes on M5 M6, outline 167.454 x 85.05 um
    hand-off checks: 2 of 2 targets passed
 
-"dirty" is the run's record in ``runs/signoff.csv``, which the run writes
-into its checkout. Of the 44 files, 3 equal release 1.2's by hash: both
+The run wrote its record into ``runs/signoff.csv`` unchanged, so the
+checkout stayed clean. Of the 44 files, 3 equal release 1.2's by hash: both
 LEFs and the partition's list of lockup latches. The other 41 (GDS,
 netlists, timing models, SPEFs, SDCs, drop data, chain descriptions,
 spare lists) are new, as a new layout at 1 GHz must make them.
 ``runs/release_2_0_handoff.tsv`` is the manifest, and
 ``runs/release_2_0_lef.txt`` compares both LEFs with release 1.2's pin
-plans: 0 rows differ at either level. The hand-off of the clean run before,
-at 1f2339f (checkout at 6019c48), gave the same counts.
+plans: 0 rows differ at either level. Against the hand-off of the clean
+run at da78658, which built the same layouts, only the six SPEF files
+differ, in their ``*DATE`` lines. The hand-off of the clean run at 1f2339f
+(checkout at 6019c48) gave the same counts.
 
 Release 1.2
 -----------

@@ -499,9 +499,31 @@ clock tree. Area is the placed cell area without macros.
      - 0
      - 4,594 and 7,338 (28,441 and 43,522 cells)
      - ``signoff_clean.rst``
-   * - clean-2.0
+   * - clean-2.0b
      - both levels
      - sign-off, clean run at da78658 (partition PASS, top OPEN)
+     - +38.9 and +16.3 (sign-off)
+     - 0
+     - +15.0 and +12.2 (sign-off)
+     - 0
+     - 0
+     - 4,594 and 7,384 (28,441 and 43,781 cells)
+     - ``signoff_clean.rst``
+   * - shift-out
+     - hillock_srs
+     - GDS from the clean run's repaired top, functional outputs timed in
+       shift with the port buffers kept in the shift repair
+     - -1.9 (sign-off)
+     - -1.9 (sign-off)
+     - +4.4
+     - 0
+     - 0
+     - 7,420 (44,324 cells)
+     - ``exceptions.rst``
+   * - clean-2.0
+     - both levels
+     - sign-off, clean run at cf69ec8 (partition PASS, top OPEN), the
+       layouts of clean-2.0b rebuilt equal, flat timing in OpenSTA
      - +38.9 and +16.3 (sign-off)
      - 0
      - +15.0 and +12.2 (sign-off)

@@ -4,33 +4,38 @@ Clean sign-off runs of both levels
 Each release stands on one run of ``make signoff`` from a fresh clone of
 the repository, with an empty build folder and the flow's fixed thread
 counts (4 for each layout session and for synthesis, ``-j 4`` for the
-sign-off command, 3 for the own checks' sessions), and on a ``signoff run
+sign-off command, 3 for the own checks' layout sessions and one for each
+of flat timing's six sessions), and on a ``signoff run
 --release`` of each level on that run's layouts.
 
 Release 2.0
 -----------
 
-The run was made at commit da78658 with ``SIGNOFF_FLAGS=--record`` in
-``/work/clean24``, build folder ``/var/cache/hillock-clean24``, and took
-4,943 s. It built both levels at 1 GHz from the checkout, with release
+The run was made at commit cf69ec8 with ``SIGNOFF_FLAGS=--record`` in
+``/work/clean25``, build folder ``/var/cache/hillock-clean25``, and took
+3,705 s. It built both levels at 1 GHz from the checkout, with release
 1.2's outlines and pins, the ingress clock gates' early clock at
 placement, the east input registers' own clock branch (7 stages), the
 reset gates and rst_n's port buffer kept, the hold ECO keeping the port
 buffers, the setup ECO of the east inputs (19 cells swapped, 34 nets
-rerouted) and every own check. Its top equals the development run t22
-(``speed_grade_2_0.rst``) on every slack that the run records there.
+rerouted) and every own check, flat timing now in OpenSTA. Its flow is
+that of the clean run at da78658 below, and it rebuilt the same layouts:
+both final netlists are equal byte for byte, and the top's DEF is equal
+but for its date. Every figure of both sign-offs came out equal to that
+run's, except the simulators' run times, so ``runs/signoff.csv`` did not
+change.
 
 .. code-block:: text
 
    SIGNOFF PASS srs_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   PASS  slack        63 of 63 items passed
-   PASS  clocks       30 of 30 items passed
+   PASS  slack        63 of 63 items passed, 711 s
+   PASS  clocks       30 of 30 items passed, 1720 s
    OPEN  bench        19 of 20 items passed (run/test=long,credit_stall)
    OPEN  gatesim      22 of 24 items passed (the same run on both netlists)
    SIGNOFF OPEN hillock_srs (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
      not applicable: frozen, antenna, rebuilt, faults, record
-   flat timing PASS: hillock_srs (routed), worst setup +10.7 ps (func SS), worst hold +12.8 ps (func SS),
-     across the partition pins 109.8 and 17.7 ps, shift hold across the partition pins 26.7 ps (FF)
+   flat timing PASS: hillock_srs (routed), worst setup +17.2 ps (func SS), worst hold +14.7 ps (func FF),
+     across the partition pins 116.5 and 17.1 ps, shift hold across the partition pins 26.2 ps (FF), 6 mode-corners, 373 s
    view error PASS: views at most +2.3 ps optimistic (tolerance 5.0 ps), 8 rows
    own checks: 7 of 7 targets passed
    4 passed, 0 failed
@@ -64,12 +69,13 @@ rerouted) and every own check. Its top equals the development run t22
      - \-
 
 The top's setup paths by class, on the sign-off's own timing read again
-with a report of each class (``speed_grade_2_0.rst``): the east inputs
-+16.3 ps (hold +16.6 ps), ``rst_n`` through the reset gates to
-``deq_rsp_word1[54]`` +24.1 ps, ``ing_valid[1]`` into the ingress clock
-gate's enable +53.9 ps, the east outputs from their registers +72.9 ps.
-The port tables of flat timing (``build/checks/hillock_srs/flat_timing``),
-in ps:
+with a report of each class (``speed_grade_2_0.rst``, on the equal layout
+of da78658): the east inputs +16.3 ps (hold +16.6 ps), ``rst_n`` through
+the reset gates to ``deq_rsp_word1[54]`` +24.1 ps, ``ing_valid[1]`` into
+the ingress clock gate's enable +53.9 ps, the east outputs from their
+registers +72.9 ps. The port tables of flat timing
+(``build/checks/hillock_srs/flat_timing``), in ps, with the flow's
+extraction:
 
 .. list-table::
    :header-rows: 1
@@ -78,32 +84,36 @@ in ps:
      - setup at SS
      - hold at FF
    * - east inputs
-     - +14.9
-     - +13.7
+     - +17.2
+     - +15.8
    * - east outputs
-     - +10.7
-     - +33.2
+     - +29.7 (``rst_n`` through the reset gates)
+     - +50.2
    * - west inputs
-     - +55.2
-     - +15.3
+     - +57.4
+     - +17.4
    * - west outputs
-     - +90.2
-     - +57.0
-
-Flat timing's worst, ``u_egress.deq_backlog[15]`` through a hold cell to
-its pin, counts the output budget from the reference register's early
-arrival (444.3 ps at SS, with 20.4 ps of reconvergence credit); the
-top's sign-off reads the same path at +75.8 ps, from 525.9 ps.
+     - +103.4
+     - +67.0
 
 ``make handoff`` and ``make handoff-check`` ran on the same build at
-da78658 with the record in place (``handoff.rst``). ``signoff run
---release`` was not run: the bench's open run would fail it.
+cf69ec8 (``handoff.rst``). ``signoff run --release`` was not run: the
+bench's open run would fail it.
 
-The clean run before, at commit 1f2339f (``/work/clean23``, 5,053 s),
-gave the same partition and a top at +9.8 ps setup (``ing_valid[1]`` into
-the ingress clock gate's enable), +11.2 ps hold, 2.00% of drop and 204.7
-mW; flat timing +13.4 and +12.8 ps, shift hold across the partition pins
-+21.8 ps, views 2.7 ps.
+The clean run before, at commit da78658 (``/work/clean24``, 4,943 s),
+built the same layouts with every sign-off figure above. Its flat timing,
+in the placer's timer, read +10.7 and +12.8 ps, shift hold across the
+partition pins +26.7 ps. Its worst, ``u_egress.deq_backlog[15]`` through a
+hold cell to its pin, counted the output budget from the reference
+register's early arrival (444.3 ps at SS, with 20.4 ps of reconvergence
+credit), where the top's sign-off reads the same path at +75.8 ps, from
+525.9 ps (``flat_timing.rst``).
+
+The clean run at commit 1f2339f (``/work/clean23``, 5,053 s) gave the same
+partition and a top at +9.8 ps setup (``ing_valid[1]`` into the ingress
+clock gate's enable), +11.2 ps hold, 2.00% of drop and 204.7 mW; flat
+timing +13.4 and +12.8 ps, shift hold across the partition pins +21.8 ps,
+views 2.7 ps.
 
 Release 1.2
 -----------
