@@ -107,3 +107,10 @@ reason = "lockup latches where a chain steps from one tree to another: between t
 what = "unread_input"
 names = ["htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "the slave tells a transfer by htrans[1] alone (NONSEQ and SEQ alike, IDLE and BUSY ignored), and no writable register has a bit above 27"
+
+# FAULTS
+# A clear of CREDIT_STALL that wins over a set in the same core cycle must
+# fail the credit-stall run itself, not any other run.
+[[fault]]
+patch = "tests/faults/credit_stall_clear_wins.patch"
+fails = "bench:run/test=long,credit_stall"
