@@ -143,6 +143,62 @@ if {[llength $roots] != 18} {
   fail "$mode $corner: [expr {[llength $roots] / 2}] clock-root muxes found, 9 expected"
 }
 
+# CLOCK PATHS
+# Each clock of the mode enters at its port and reaches the clock-root muxes
+# through buffers only: the tree of clk or hclk up to the muxes, or a shift
+# clock's root buffer. Every mux takes the mode's clock on two inputs. The
+# nets on the way are checked for parasitics with the trees' nets.
+set mux_clocks [dict create]
+foreach {tree root} $roots {
+  dict set mux_clocks [$root getName] {}
+}
+set source_nets {}
+foreach clock [all_clocks] {
+  set clock_name [get_full_name $clock]
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    fail "$mode $corner: clock $clock_name has [llength $sources] sources, one port expected"
+  }
+  set port [$block findBTerm [get_full_name [lindex $sources 0]]]
+  if {$port eq "NULL"} {
+    fail "$mode $corner: clock $clock_name has no port"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    fail "$mode $corner: clock port [$port getName] has no net"
+  }
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend source_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $mux_clocks [$inst getName]]} {
+        dict lappend mux_clocks [$inst getName] $clock_name
+      } elseif {[string match BUF* $cell] && $pin eq "A"} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next eq "NULL"} {
+          fail "$mode $corner: buffer [$inst getName] on the path of $clock_name drives no net"
+        }
+        lappend pending $next
+      } else {
+        fail "$mode $corner: unexpected load $cell/$pin at [$inst getName] on the path of $clock_name to the clock-root muxes"
+      }
+    }
+  }
+}
+dict for {mux clocks} $mux_clocks {
+  if {[llength $clocks] != 2 || [llength [lsort -unique $clocks]] != 1} {
+    fail "$mode $corner: clock-root mux $mux takes {$clocks} from the clock ports, one clock on two inputs expected"
+  }
+}
+
 set walked_nets {}
 proc walk {net} {
   global walked_nets
@@ -261,17 +317,29 @@ dict for {clock arrivals} $by_clock {
   lappend rows [row $clock "all top registers" $arrivals]
 }
 
-# Checked after the walk, which names the trees' nets.
-foreach net $walked_nets {
+# Checked after the walk, which names the trees' nets. Each clock net, from
+# the port to the flops, has one driver: a cell output or the port itself.
+foreach net [concat $source_nets $walked_nets] {
+  set drivers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {[dict exists $unannotated $driver]} {
-        fail "$mode $corner: clock net [$net getName] has no parasitics"
-      }
+      lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers [$bterm getName]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    fail "$mode $corner: clock net [$net getName] has [llength $drivers] drivers, one expected"
+  }
+  if {[dict exists $unannotated [string map {\\ {}} [lindex $drivers 0]]]} {
+    fail "$mode $corner: clock net [$net getName] has no parasitics"
+  }
 }
+puts [format "%s %s: %d clock nets from the ports to the muxes and %d in the trees have parasitics" \
+  $mode $corner [llength $source_nets] [llength $walked_nets]]
 
 # The constraints' own mean, which the port budgets count from.
 dict for {clock arrivals} $by_clock {
