@@ -74,8 +74,11 @@ endef
 # FLAT_TIMER_SETTINGS holds the placer's timer settings that match sign-off's
 # timer, for the view error check, which runs in the placer's session.
 FLAT_TIMER_SETTINGS ?= tools/own_checks/timer.tcl
+# Release 2.0's slack floors, reported beside the figures as met or missed;
+# the check itself passes on the sign-off's bar of 0 ps.
+FLAT_FLOORS ?= FLOOR_SETUP=25 FLOOR_HOLD=10 FLOOR_SHIFT_HOLD=20
 FLAT_SETTINGS = PARTITION_NETLIST=$(PARTITION_NETLIST) PARTITION_SPEF=$(PARTITION_SPEF) \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) EXTRA_SDC=$(FLAT_EXTRA_SDC)
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) EXTRA_SDC=$(FLAT_EXTRA_SDC) $(FLAT_FLOORS)
 STA ?= sta
 sta_session = $(STA) -no_init -exit $(1)
 

@@ -20,6 +20,11 @@ set top_spef [setting TOP_SPEF]
 set extra_sdc [setting EXTRA_SDC]
 set timer_settings [setting TIMER_SETTINGS]
 set session_limit [setting SESSION_LIMIT 1800]
+# The release's slack floors in ps (setup, hold, and shift hold across the
+# partition pins at the top). The check passes on the sign-off's bar, slack
+# of at least 0, and reports each floor beside its figure as met or MISSED.
+set floors [dict create setup [setting FLOOR_SETUP] hold [setting FLOOR_HOLD] \
+  shift_hold_crossing [setting FLOOR_SHIFT_HOLD]]
 set stage [expr {$level eq "srs_partition" || $top_spef ne "" ? "routed" : "placed top, ideal at the top"}]
 
 proc missing {paths} {
@@ -41,6 +46,17 @@ proc at_corner {path corner} {
 # Slack in ps; 1e30 stands for no path.
 proc shown {slack} {
   return [expr {$slack >= 1e29 ? "none" : [format %.1f $slack]}]
+}
+
+# ", floor +25 ps met" or ", floor +25 ps MISSED" after a figure; nothing
+# where the floor is not set
+proc against_floor {check slack} {
+  global floors
+  set floor [dict get $floors $check]
+  if {$floor eq ""} {
+    return ""
+  }
+  return [format ", floor %+g ps %s" $floor [expr {$slack >= $floor ? "met" : "MISSED"}]]
 }
 
 proc verdict {line} {
@@ -168,14 +184,15 @@ if {![info exists ::env(MODE)]} {
   }
   set figure [lmap check {setup hold} {
     lassign [dict get $worst $check] slack where
-    format "worst %s %+.1f ps (%s)" $check $slack $where
+    format "worst %s %+.1f ps (%s%s)" $check $slack $where [against_floor $check $slack]
   }]
   if {$level eq "hillock_srs"} {
     lappend figure [format "across the partition pins %s and %s ps" \
       [shown [lindex [dict get $worst setup_crossing] 0]] [shown [lindex [dict get $worst hold_crossing] 0]]]
     # Shift-mode hold between the staggered partitions and the top's groups
     lassign $shift_hold_crossing slack where
-    lappend figure [format "shift hold across the partition pins %s ps (%s)" [shown $slack] $where]
+    lappend figure [format "shift hold across the partition pins %s ps (%s%s)" [shown $slack] $where \
+      [against_floor shift_hold_crossing $slack]]
   }
   verdict "flat timing PASS: $level ($stage), [join $figure {, }], [llength $rows] mode-corners, $seconds s"
 }
