@@ -18,6 +18,10 @@ PNR_HOOKS := tools/layout_hooks.tcl
 SIM := poppy
 SIM_OPTIONS := --threads 4 --build-threads 4 -nospecify
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --timescale $(5) $(SIM_OPTIONS) $(4)
+# The phase evidence's runs, many side by side, one thread each; the script
+# fills in the fields in braces.
+evidence_simulate = $(SIM) sim -f {files} --top {top} --seed {seed} --timescale {timescale} \
+  --threads 1 --build-threads 1 -nospecify {plusargs}
 
 # EQUIVALENCE
 EQCHECK := eqcheck
