@@ -203,6 +203,60 @@ doc-routed-pictures: $(PARTITION_DIR)/final.png $(TOP_DIR)/final.png
 # netlist BIST simulations: what the sign-off command does not judge.
 include scripts/checks.mk
 
+# PHASE EVIDENCE
+# Every run of the bench in the design description, at both core periods, at
+# start phases of hclk from 0 to half a core period and at several seeds, on
+# the RTL, the synthesized and the final netlists in the simulator. Each run
+# must pass, must apply the period and the phase asked, to the ps, and must
+# print the same bench lines on every design. The credit-stall fault must
+# make its run fail at both periods. Outside the sign-off and CI; the
+# netlists are taken as they are, never made here. EVIDENCE_PERIODS,
+# EVIDENCE_PHASES and EVIDENCE_SEEDS narrow the matrix; EVIDENCE_TOP_DIR and
+# EVIDENCE_PARTITION_DIR take the netlists of another build. The results, the
+# summary and the logs go to EVIDENCE_DIR.
+EVIDENCE_DIR ?= build/evidence
+EVIDENCE_PERIODS ?= 1.000 1.111
+EVIDENCE_PHASES ?= 0.000 0.005 0.347 0.500
+EVIDENCE_SEEDS ?= 1 2 3 4 5
+EVIDENCE_TOP_DIR ?= $(TOP_DIR)
+EVIDENCE_PARTITION_DIR ?= $(PARTITION_DIR)
+# The simulator keeps about two threads busy for each job of one thread.
+EVIDENCE_JOBS ?= 7
+EVIDENCE_RUN_LIMIT_S := 600
+EVIDENCE_FAULT := tests/faults/credit_stall_clear_wins.patch
+EVIDENCE_FAULT_RUN := +test=long,credit_stall
+EVIDENCE_FAULT_PERIODS := 1.111 1.000
+evidence_run = $(PYTHON) scripts/phase_evidence.py --design-json $(DESIGN_JSON) \
+  --rtl-list $(SIM_DIR)/files.f --rtl-dir rtl --cell-models $(CELL_MODELS) \
+  $(foreach model,$(MACRO_MODELS),--macro-model $(model)) \
+  $(foreach package,$(filter %_pkg.sv,$(RTL)),--package $(package)) \
+  --simulate '$(evidence_simulate)' --jobs $(EVIDENCE_JOBS) --run-limit-s $(EVIDENCE_RUN_LIMIT_S)
+evidence_netlists = --netlist synth=$(EVIDENCE_TOP_DIR)/synth.v,$(EVIDENCE_PARTITION_DIR)/synth.v \
+  --netlist final=$(EVIDENCE_TOP_DIR)/final.v,$(EVIDENCE_PARTITION_DIR)/final.v
+
+.PHONY: phase-evidence phase-evidence-bad simulator-compare
+phase-evidence: $(SIM_DIR)/files.f $(CELL_MODELS)
+	@$(evidence_run) --periods '$(EVIDENCE_PERIODS)' --phases '$(EVIDENCE_PHASES)' \
+	  --seeds '$(EVIDENCE_SEEDS)' $(evidence_netlists) \
+	  --fault $(EVIDENCE_FAULT) --fault-run '$(EVIDENCE_FAULT_RUN)' \
+	  --fault-periods '$(EVIDENCE_FAULT_PERIODS)' --out $(EVIDENCE_DIR)
+
+# Bad input: on one point of the matrix, the bench of the synthesized netlist
+# gets each asked phase 1 ps late. Its applied lines and its comparison with
+# the RTL must fail, so this target fails.
+phase-evidence-bad: $(SIM_DIR)/files.f $(CELL_MODELS)
+	@$(evidence_run) --periods 1.000 --phases 0.347 --seeds 1 $(evidence_netlists) \
+	  --skew-phase-ps 1 --skew-design synth --out $(EVIDENCE_DIR)_bad
+
+# The same matrix on the RTL in the simulator and in Verilator, the sign-off's
+# simulator, compared line for line (runs record Testbench phases).
+COMPARE_DIR ?= build/simulator_compare
+EVIDENCE_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --build-jobs 1
+simulator-compare: $(SIM_DIR)/files.f $(CELL_MODELS)
+	@$(evidence_run) --periods '$(EVIDENCE_PERIODS)' --phases '$(EVIDENCE_PHASES)' \
+	  --seeds '$(EVIDENCE_SEEDS)' --verilator '$(EVIDENCE_VERILATOR)' --out $(COMPARE_DIR)
+
 # SIGN-OFF
 # Both levels from the checkout to GDS, the sign-off run of each, and the
 # project's own checks. The top's run and the own checks go side by side
