@@ -1046,9 +1046,22 @@ first routed pass at 1 GHz missed only on port paths, whose causes were in
 the clock tree and the repairs, not in the logic (run records, speed grade
 2.0), so nothing called for a change in the RTL. Its files equal those of
 release 1.2 (f6b4b17 with ``eco/credit_stall_id.patch`` applied) byte for
-byte, as do the testbench and the reference model, so the function is
-release 1.2's cycle for cycle by construction and needs no proof beyond
-that comparison.
+byte, as does the reference model, so the function is release 1.2's cycle
+for cycle by construction and needs no proof beyond that comparison.
+
+The testbench is release 1.2's but for one mend of its crossing timing
+(run records, Testbench mend). At 1.000 ns ``hclk`` is no longer a whole
+number of core periods, and the credit-stall run, which had predicted the
+core cycle of each register write from one write measured at its start,
+failed. Each held write is now predicted from its own launching edge of
+``hclk`` by a stated count of ``clk`` edges, no write is launched on a
+``clk`` edge, ``clk`` comes back from the shift clocks on its own grid so
+that the start phase of ``hclk`` holds for the whole run, that phase is a
+plusarg, and a wait for the next core cycle no longer ends early in a
+simulator that resumes it in the time step of a fabric edge. The RTL is
+unchanged by the mend; the whole testbench passes at 1.000 and 1.111 ns
+at four start phases and five seeds on the RTL and both netlists (run
+records, Testbench phases).
 
 Changes after release
 ---------------------

@@ -119,6 +119,28 @@ mutants as before.
 5,960 to 10,562. All twelve runs take 4.7 s in Verilator, against 3.7 s
 before.
 
+Release 2.0
+-----------
+
+The draw of release 2.0 is release 1.2's, since the RTL is the same. After
+the testbench's crossing timing was mended (``testbench_mend.rst``), the
+sign-off's mutant check of the top at 1.000 ns caught all 30 of the full
+draw and 19 of the 20 in control logic, with one more proved equivalent.
+Mutant 104 survived: ``push_dec[b] <= 2'b00`` inverted in
+``srs_flow_table``, so that a bank's decrement register keeps its value
+through the core reset and a decrement caught in it is applied after the
+reset, to an entry that the table's sweep cleared. Before the testbench
+drew from a stream for each process, ``reset_core`` had caught it by chance,
+with a reset that fell while a decrement was on its way. The new check,
+``cut_decrement_sweep`` in ``reset_core``, cuts such a decrement in each of
+the eight banks (rst_n 3 to 9 cycles after the request) and reads
+``ERROR`` after each sweep. On copies of the RTL that keep one bank's
+register through the reset it failed for every bank, and the mutant check
+then caught all 30 and all 20 (one proved equivalent), mutant 104 by
+``reset_core``, mutant 98 by ``reset_core`` and 106 by ``decrement``, in
+``build/so_mut3`` of a checkout of d02a403 on the clean run's layouts
+(1,038 s). ``reset_core`` grew to about 19,000 cycles, 1.5 s in Verilator.
+
 Not checked
 -----------
 
