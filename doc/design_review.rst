@@ -7,7 +7,9 @@ and the plan was fixed. A second review of the plan gave the cases T1 to
 T6, the review of the plan for release 1.1 (area recovery and spare
 cells) gave P1 to P5, and that of release 1.2's metal-only change Q1 to Q8
 (its scripts stand at commit f6b4b17). The review of the plan for release
-2.0, the 1 GHz grade, gave S1 to S7. The last column
+2.0, the 1 GHz grade, gave S1 to S7, and the review of the plan to mend
+the testbench for a clock ratio that is not a whole number S8 to S13. The
+last column
 names the testbench run (``+test=NAME``) or the flow run that covers
 each row.
 
@@ -188,7 +190,7 @@ each row.
    * - S1
      - The locked files of release 2.0 (limits at 1.000 ns, the bench and model of release 1.2) break CI on any commit that does not also fold release 1.2's patch into the RTL, set every clock and budget to the new period and take the change's own targets out of the main line, and the sign-off's early runs hold each clock to the locked period, so a partial first commit fails CI with no pending row to cover it.
      - serious
-     - One first commit holds all of it, gated by ``.ci/run`` itself rather than by three groups of the sign-off. It showed one more fault: the locked bench's run ``test=long,credit_stall`` fails at 1.000 ns (README, Status), which stands in ``tb/pending``.
+     - One first commit holds all of it, gated by ``.ci/run`` itself rather than by three groups of the sign-off. It showed one more fault: the locked bench's run ``test=long,credit_stall`` failed at 1.000 ns, which stood in ``tb/pending`` until the bench's crossing timing was mended (S8 to S12).
      - ``.ci/run`` at a8d48ab: 13 steps, bench, coverage and mutants open
    * - S2
      - Sizing the partition's outline again from the 1 GHz netlist moves the block's pins and the top's outline, which the chip's floorplan holds; keeping release 1.2's outline leaves only about 3% of cell-area growth inside the floorplan check's 52 +- 1 points.
@@ -203,7 +205,7 @@ each row.
    * - S4
      - A one-cycle-late aging promotion, the obvious fix of the partition's worst placed path, passes every run of the locked bench, since the model does not check rank order for an aged rank and the aging tests wait tens of cycles.
      - serious
-     - No RTL change was made for timing: the partition met 1 GHz at placement (+31.5 ps) and routed (+37.1 ps in the sign-off), and the top's misses are port paths. The RTL, bench and model equal release 1.2's patched files byte for byte, so no proof beyond that comparison was needed.
+     - No RTL change was made for timing: the partition met 1 GHz at placement (+31.5 ps) and routed (+37.1 ps in the sign-off), and the top's misses are port paths. The RTL and model equal release 1.2's patched files byte for byte, so no proof beyond that comparison was needed; the bench differs only by the mend of its crossing timing (S8 to S11), which leaves the RTL alone.
      - the specification, RTL freeze
    * - S5
      - A sign-off of release 1.0, 1.1 or 1.2 at its own commit against 2.0's locked files fails the lock check (both limits files, the bench and the model differ) and holds its timing to 1.000 ns, so "rebuildable" releases read as failing.
@@ -220,3 +222,33 @@ each row.
      - serious
      - The hold need was measured on release 1.2's routed top (51.2 ps at FF) and budgeted with SLVT input buffers and registers and the hold ECO; a clock tap 30 ps ahead of the mean met setup but failed the clock check (69 ps), so it was dropped. The registers then got a clock branch of their own whose delay scales with the corner as the tree's does, and the setup ECO chooses their hold cells for the most setup above the hold floor; the window left (33 to 40 ps between runs) is still at or under the 35 ps of the two floors (README, open items).
      - ``runs/speed_grade_2_0.rst``; ``clocks`` and ``slack`` of the top's sign-off
+   * - S8
+     - The credit-stall run measured the store of one held register write in core cycles and predicted every later store, and the drain after a refused BIST start, from it. At 1.111 ns ``hclk`` is two core periods and the phase never moves; at 1.000 ns the fabric's edges fall on every odd ps of the core period and the prediction came out a cycle off, and matching a measured phase within a tolerance fails the same way next to a core edge.
+     - serious
+     - Each held write is predicted from its own launching edge of ``hclk`` by a rule stated in the testbench (launching edge eight fabric cycles after the post; store and clear on the fourth ``clk`` edge after it, drain on the sixth), with the edges counted in the core clock's process; the first store and the first drain are checked against the outputs exactly, and the sweep must hit both the stall that ends in the clear's cycle and the one that ends a cycle earlier in every run. The diff against release 1.2's testbench is committed with a reason for each hunk.
+     - ``+test=long,credit_stall`` at 1.000 ns in the sign-off; the evidence runs at 1.000 and 1.111 ns, four start phases, five seeds (``runs/phase_evidence.rst``); ``runs/testbench_mend.rst``
+   * - S9
+     - A fabric edge meets a core edge to the ps (at 1.000 ns and the default phase, a rising edge of ``hclk`` on a rising edge of ``clk`` at 692.5 ns and every 1,111 ns after); there the order of the simulator's processes decides which core edge sees a request, and ``post_held`` read ``cycle`` on a fabric edge and posted on the edge that the master's own process uses.
+     - serious
+     - Counts come from the core clock's process; a held write is posted on a rising edge of ``hclk``, and one whose launching edge would fall on a rising edge of ``clk`` waits a fabric cycle; the launching edge's time and count are checked when it comes. A wait for the next core cycle ends only once the cycle has moved on, since the sign-off's simulator resumed such a wait in the time step of an ``hclk`` edge (``tests/cases/event_after_edge.sv``).
+     - the evidence runs on the RTL in both simulators and on both netlists, which must print the same cycles; the start phase 0.005 ns at 1.000 ns, where a held write's launching edge falls on a ``clk`` edge and waits
+   * - S10
+     - A switch between shift and core clocks restarted ``clk`` on a falling edge of ``hclk``, so after every switch the phase was the same whatever the start (every fabric edge on a rising edge of ``clk`` at 1.111 ns), and the start phases never reached the sections after a switch.
+     - serious
+     - ``clk`` comes back from the shift clocks on its own grid, so the start phase holds for the whole run, the credit-stall test after its partial reset, BIST and the register test's capture included.
+     - the evidence runs (``bist``, ``regs,revision`` and ``long,credit_stall`` at every phase); ``runs/testbench_mend.rst``, search table
+   * - S11
+     - Evidence runs put in ``extra_bench`` would count for coverage and mutants in ``make signoff`` but not at ``--release``, and multiply the mutant draw's time in CI; a phase plusarg read at time 0 outside the fabric clock's process races its first delay and could leave every run at the default.
+     - serious
+     - The evidence matrix is the project's own target, ``make phase-evidence``, outside the sign-off and CI; coverage and mutants are met by the configured runs alone. The phase is read in the fabric clock's process before its first delay, and both clocks print what they applied, which the target checks against what it asked.
+     - ``coverage`` and ``mutants`` of the clean run and of ``--release`` alike; the applied lines quoted in ``runs/phase_evidence.rst``
+   * - S12
+     - A fault entry with ``fails = "bench"`` is caught by any failing run, so it would pass if another test caught the planted clear-over-set fault while the credit-stall check had been loosened.
+     - serious
+     - ``[[fault]]`` with ``fails = "bench:run/test=long,credit_stall"``, its patch saying "deliberate test bug" in its first lines; the same fault fails that run at 1.111 ns too.
+     - ``faults`` of the top's sign-off; the fault runs of ``make phase-evidence`` at 1.111 and 1.000 ns
+   * - S13
+     - With SIGNOFF PASS at both levels the release's own floors stay missed (top setup +16.3 ps and flat +17.2 ps against +25 ps, ``rst_n`` to the east outputs +24.1 ps); a README that only says "signed off" hides them, and an own check that tests a floor and reports a pass misstates it.
+     - serious
+     - The README says that 2.0 is signed off at 1 GHz only with SIGNOFF PASS and ``--release`` at both levels, and lists each missed floor with its best figure and cause; the own flat timing check reports the floor as missed beside its pass on the sign-off's bars.
+     - README, Status and open items; the clean run's record (``runs/signoff_clean.rst``)

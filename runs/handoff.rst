@@ -15,43 +15,48 @@ show a passing verdict for that level, or an open one where every failure
 stands in a pending list, and the same hashes as the current
 ``final.def``, ``final.gds`` and mode SDCs. A run that fails this is not
 used, and the views that need it are listed as not written. The open
-verdict was allowed for release 2.0, which is handed off from its best
-routed databases without being signed off; the check prints the verdict
-it took. On a report whose verdict is FAIL it refuses the run.
+verdict was allowed for release 2.0 while its testbench was being mended,
+and its first hand-offs were written from an open run of the top; the
+hand-off below is written from passing runs of both levels. The check
+prints the verdict it took. On a report whose verdict is FAIL it refuses the run.
 
 Release 2.0
 -----------
 
 ``make handoff`` writes release 2.0 from ``build/srs_partition`` and
-``build/hillock_srs`` with the clean run's ``so_partition`` (PASS) and
-``so_top`` (OPEN), and compares it with ``runs/release_1_2_handoff.tsv``.
-That manifest carries a fourth column, which the manifest script first
-refused ("is no manifest"); from 64d3d0b it reads both forms. On the clean
-run of release 2.0 (``signoff_clean.rst``), in its checkout at cf69ec8:
+``build/hillock_srs`` with the clean run's ``so_partition`` and ``so_top``,
+both PASS, and compares it with ``runs/release_1_2_handoff.tsv``. On the
+clean run of release 2.0 (``signoff_clean.rst``), in its checkout at
+d02a403, while ``signoff run --release`` of the top ran beside it:
 
 .. code-block:: text
 
-   sign-off run build/so_top: hillock_srs OPEN, 5 inputs unchanged
-   manifest: 44 files, 867 MB, commit cf69ec8a9afa
+   sign-off run build/so_top: hillock_srs PASS, 5 inputs unchanged
+   sign-off run build/so_partition: srs_partition PASS, 5 inputs unchanged
+   manifest: 44 files, 867 MB, commit d02a403d29a0 dirty
    manifest against runs/release_1_2_handoff.tsv: 3 unchanged, 41 changed, 0 new, 0 missing
-   hand-off: 121 s, views not written: none
+   hand-off: 108 s, views not written: none
    model against flat timing PASS: hillock_srs, worst +0.37 ps (hrdata[2] setup register SS), tolerance 3.0 ps
    model against flat timing PASS: srs_partition, worst +0.14 ps (rsp_word[25] setup register FF), tolerance 3.0 ps
    abstract against GDS PASS: hillock_srs, 611 pins, 661 shapes on M4 M6 M7 M9, outline 347.49 x 232.74 um
    abstract against GDS PASS: srs_partition, 331 pins, 425 shapes on M5 M6, outline 167.454 x 85.05 um
    hand-off checks: 2 of 2 targets passed
 
-The run wrote its record into ``runs/signoff.csv`` unchanged, so the
-checkout stayed clean. Of the 44 files, 3 equal release 1.2's by hash: both
-LEFs and the partition's list of lockup latches. The other 41 (GDS,
-netlists, timing models, SPEFs, SDCs, drop data, chain descriptions,
-spare lists) are new, as a new layout at 1 GHz must make them.
-``runs/release_2_0_handoff.tsv`` is the manifest, and
+The checkout reads "dirty" only because the run's ``--record`` renewed
+``runs/signoff.csv`` with the bench's new figures; that file is committed
+after the run, and nothing else differed. Of the 44 files, 3 equal release
+1.2's by hash: both LEFs and the partition's list of lockup latches. The
+other 41 (GDS, netlists, timing models, SPEFs, SDCs, drop data, chain
+descriptions, spare lists) are new, as a new layout at 1 GHz must make
+them. ``runs/release_2_0_handoff.tsv`` is the manifest (written by
+``scripts/handoff_manifest.py`` in that hand-off), and
 ``runs/release_2_0_lef.txt`` compares both LEFs with release 1.2's pin
 plans: 0 rows differ at either level. Against the hand-off of the clean
-run at da78658, which built the same layouts, only the six SPEF files
-differ, in their ``*DATE`` lines. The hand-off of the clean run at 1f2339f
-(checkout at 6019c48) gave the same counts.
+run at cf69ec8, which built the same layouts, 12 files differ: the six
+SPEFs in their ``*DATE`` lines, and the functional drop data and pictures
+of both levels, whose power moved with the mended testbench's workload.
+Every other file, the GDS, netlists, timing models, LEFs, SDCs and chain
+descriptions among them, is equal by hash.
 
 Release 1.2
 -----------

@@ -520,10 +520,22 @@ clock tree. Area is the placed cell area without macros.
      - 0
      - 7,420 (44,324 cells)
      - ``exceptions.rst``
-   * - clean-2.0
+   * - clean-2.0c
      - both levels
      - sign-off, clean run at cf69ec8 (partition PASS, top OPEN), the
        layouts of clean-2.0b rebuilt equal, flat timing in OpenSTA
+     - +38.9 and +16.3 (sign-off)
+     - 0
+     - +15.0 and +12.2 (sign-off)
+     - 0
+     - 0
+     - 4,594 and 7,384 (28,441 and 43,781 cells)
+     - ``signoff_clean.rst``
+   * - clean-2.0
+     - both levels
+     - sign-off, clean run at d02a403 (partition PASS and top PASS), the layouts of
+       clean-2.0b rebuilt equal, the testbench mended; ``--release`` at
+       both levels
      - +38.9 and +16.3 (sign-off)
      - 0
      - +15.0 and +12.2 (sign-off)
@@ -568,3 +580,11 @@ Records that are not layout runs:
    * - ``speed_grade_2_0.rst``
      - the 1 GHz grade of release 2.0: release 1.2's port paths, the first
        pass and the attempts at the top's east ports
+   * - ``testbench_mend.rst``, ``testbench_mend.diff``
+     - the testbench's crossing timing mended for a clock ratio that is not a
+       whole number: cause, rule, search, and the diff against release 1.2's
+       testbench with a reason for each hunk
+   * - ``phase_evidence.rst``
+     - the whole testbench at both periods, four start phases and five seeds
+       on the RTL and both netlists, the planted fault, and the comparison
+       with the sign-off's simulator

@@ -11,31 +11,35 @@ of flat timing's six sessions), and on a ``signoff run
 Release 2.0
 -----------
 
-The run was made at commit cf69ec8 with ``SIGNOFF_FLAGS=--record`` in
-``/work/clean25``, build folder ``/var/cache/hillock-clean25``, and took
-3,705 s. It built both levels at 1 GHz from the checkout, with release
-1.2's outlines and pins, the ingress clock gates' early clock at
-placement, the east input registers' own clock branch (7 stages), the
-reset gates and rst_n's port buffer kept, the hold ECO keeping the port
-buffers, the setup ECO of the east inputs (19 cells swapped, 34 nets
-rerouted) and every own check, flat timing now in OpenSTA. Its flow is
-that of the clean run at da78658 below, and it rebuilt the same layouts:
-both final netlists are equal byte for byte, and the top's DEF is equal
-but for its date. Every figure of both sign-offs came out equal to that
-run's, except the simulators' run times, so ``runs/signoff.csv`` did not
-change.
+The run was made at commit d02a403 with ``SIGNOFF_FLAGS=--record`` in
+``/work/clean26``, build folder ``/var/cache/hillock-clean26``, and took
+5,229 s, beside the phase evidence and a mutant check of the testbench on
+the same machine. Its flow is that of the clean runs at cf69ec8 and
+da78658, with the testbench's crossing timing mended
+(``testbench_mend.rst``), and it rebuilt the same layouts: both
+synthesized and both final netlists and the GDS are equal byte for byte to
+those of cf69ec8, and the top's DEF is equal but for its date. Both levels
+reach SIGNOFF PASS. Every timing, drop and area figure equals the run at
+cf69ec8; the bench's figures and the power of its workload moved with the
+testbench's new stimulus (enqueue and dequeue rates 1.989 against 1.993,
+the top's power 205.08 against 205.22 mW, the partition's 30.52 against
+30.55 mW), which ``--record`` wrote to ``runs/signoff.csv``.
 
 .. code-block:: text
 
    SIGNOFF PASS srs_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   PASS  slack        63 of 63 items passed, 711 s
-   PASS  clocks       30 of 30 items passed, 1720 s
-   OPEN  bench        19 of 20 items passed (run/test=long,credit_stall)
-   OPEN  gatesim      22 of 24 items passed (the same run on both netlists)
-   SIGNOFF OPEN hillock_srs (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
-     not applicable: frozen, antenna, rebuilt, faults, record
-   flat timing PASS: hillock_srs (routed), worst setup +17.2 ps (func SS), worst hold +14.7 ps (func FF),
-     across the partition pins 116.5 and 17.1 ps, shift hold across the partition pins 26.2 ps (FF), 6 mode-corners, 373 s
+   PASS  slack        (setup +38.9 ps, hold +15.0 ps)
+   PASS  bench        20 of 20 items passed
+   PASS  coverage     3 of 3 items passed (lines 99.213 %, branches 99.062 %)
+   PASS  gatesim      24 of 24 items passed, 1773 s
+   PASS  mutants      2 of 2 items passed, 3115 s (30 of 30, 20 of 20; 1 proved equivalent)
+   PASS  faults       1 of 1 items passed (credit_stall_clear_wins caught by bench:run/test=long,credit_stall)
+   PASS  clocks       30 of 30 items passed, 2272 s
+   PASS  goals        4 of 4 items passed (rates 1.989 and 1.989, latency 7, die 80875 um2)
+   SIGNOFF PASS hillock_srs: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   flat timing PASS: hillock_srs (routed), worst setup +17.2 ps (func SS, floor +25 ps MISSED),
+     worst hold +14.7 ps (func FF, floor +10 ps met), across the partition pins 116.5 and 17.1 ps,
+     shift hold across the partition pins 26.2 ps (FF, floor +20 ps met), 6 mode-corners, 747 s
    view error PASS: views at most +2.3 ps optimistic (tolerance 5.0 ps), 8 rows
    own checks: 7 of 7 targets passed
    4 passed, 0 failed
@@ -60,13 +64,46 @@ change.
      - 2.01%
      - 0.3%, 2.1%
    * - power, functional workload; leakage
-     - 30.55 mW; 0.530 mW
-     - 205.2 mW with the partitions; 1.108 mW
+     - 30.52 mW; 0.530 mW
+     - 205.1 mW with the partitions; 1.108 mW
      - limits
    * - clock latency, port skew
      - 196.6 ps, 15.5 ps
      - 488.0 ps, 146.4 ps (registers and macros; the clock check passed)
      - \-
+
+The release run
+~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran on both levels in the same checkout at
+d02a403, on the clean run's layouts (``build/so_partition_release``,
+begun once the partition's part of the clean run had passed, and
+``build/so_top_release``, after the whole clean run, beside ``make
+handoff``):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1109 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS srs_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  bench        20 of 20 items passed, 892 s
+   PASS  gatesim      24 of 24 items passed, 1578 s
+   PASS  mutants      2 of 2 items passed, 2889 s
+   PASS  faults       1 of 1 items passed, 115 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hillock_srs: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Nothing was open: ``tb/pending`` is empty. ``make handoff`` and ``make
+handoff-check`` passed on the same build (``handoff.rst``). Release 2.0 is
+signed off at 1 GHz on the sign-off's bars; its own slack floors stay
+missed at the top (+16.3 ps against +25 ps), in flat timing (+17.2 ps)
+and on ``rst_n`` to the east outputs (+24.1 ps), as README, Status says.
+
+The clean run before, at commit cf69ec8 (``/work/clean25``, 3,705 s),
+built the same layouts with the testbench of release 1.2: SIGNOFF PASS for
+the partition and SIGNOFF OPEN for the top (25 passed; bench, coverage,
+mutants and gatesim open for the credit-stall run), with every timing,
+drop and area figure above. ``signoff run --release`` was not run on it.
 
 The top's setup paths by class, on the sign-off's own timing read again
 with a report of each class (``speed_grade_2_0.rst``, on the equal layout
@@ -95,10 +132,6 @@ extraction:
    * - west outputs
      - +103.4
      - +67.0
-
-``make handoff`` and ``make handoff-check`` ran on the same build at
-cf69ec8 (``handoff.rst``). ``signoff run --release`` was not run: the
-bench's open run would fail it.
 
 The clean run before, at commit da78658 (``/work/clean24``, 4,943 s),
 built the same layouts with every sign-off figure above. Its flat timing,
