@@ -285,7 +285,7 @@ flops of the block that are on no scan chain.
      - returns the slave to idle with ``hreadyout`` high. An access that
        had reached the core may or may not take effect, and gets no
        response. The core goes on without a stall.
-     - one rising edge of ``hclk``
+     - two rising edges of ``hclk``
      - an access whose address phase comes in the first ``hclk`` cycle
        after ``hresetn`` rises is taken and served in full
 
@@ -436,11 +436,12 @@ dequeue every calendar, until every east count is zero (all
      - write 1 to ``CTRL`` (0x004)
      - both readies fall and the block waits 24 cycles to drain. OKAY
        when the run starts, ERROR when it is refused (pipeline not empty,
-       a run or sweep busy, or the core in reset)
+       or the core in reset). A start while a run or a sweep is busy is
+       refused at once, without lowering the readies
    * - poll
      - read ``STATUS`` (0x008)
-     - ``BIST_BUSY`` [0] is high until the run and its clearing end, then
-       ``BIST_DONE`` [1] is set
+     - ``BIST_BUSY`` [0] is high until the run, its clearing and the table
+       sweep end, then ``BIST_DONE`` [1] is set
    * - result
      - read ``STATUS`` and ``BIST_RESULT`` (0x010)
      - ``BIST_FAIL`` [2] is set if any macro failed. ``BIST_RESULT`` bits

@@ -119,7 +119,8 @@ by a register at the edge of the block, except where a row says otherwise.
      - chains 2k and 2k+1 start in the top's shift group k, chains 8(p+1) to 8(p+1)+7 belong to partition p; a top chain's ``scan_out`` is timed on the shift clock of the group it ends in
 
 ``scan_out`` is driven low in the RTL and connected when the chains are
-stitched. With ``test_mode`` at 0 the scan inputs have no effect.
+stitched. With ``test_mode`` at 0, ``scan_in`` has no effect and
+``scan_en`` must be held low.
 
 Descriptor
 ----------
@@ -165,11 +166,15 @@ the block keeps. Descriptors of different entries, or of one entry at
 different ports, may leave in any order allowed by the pick rule.
 
 Credits and holds. Each port has ``IQ_DEPTH`` = 12 credits. A credit is
-taken when a descriptor for the port leaves the ingress register, one
-cycle after its transfer, and returned when the descriptor is written
-into the port's calendar. ``ing_port_hold[p]`` in cycle t is high when
-fewer than 4 credits of port p are free after all transfers up to cycle
-t-2. ``ing_port_hold_long[p]`` is high when fewer than 8 are free.
+taken when a descriptor for the port leaves the ingress register, and
+returned when the descriptor is written into the port's calendar.
+``ing_port_hold[p]`` in cycle t is high when
+fewer than 4 credits of port p are free after every descriptor that left
+the ingress register up to cycle t-1. A pair leaves it the cycle after
+its transfer unless it waits for a credit or for the flow table. The
+ingress register and the skid buffer behind it hold at most four
+descriptors that the holds do not count yet, and the margin of 4 covers
+them. ``ing_port_hold_long[p]`` is high when fewer than 8 are free.
 
 The packet buffer must not present a descriptor for port p in a cycle in
 which ``ing_port_hold[p]`` is high, nor one whose tag is at or above
@@ -177,13 +182,15 @@ which ``ing_port_hold[p]`` is high, nor one whose tag is at or above
 A packet buffer that keeps this rule never sees ``ing_ready`` fall for a
 lack of credits, and up to 4 credits of each port stay for short
 descriptors. A descriptor sent against the rule is still taken and kept;
-if its port has no free credit, it waits in the ingress register and
-``ing_ready`` falls until a credit returns.
+if its port has no free credit, it waits in the ingress register, a pair
+presented after it is taken into the skid buffer, and ``ing_ready`` is
+low while the skid buffer holds a pair.
 
 ``ing_ready`` is low while the core is in reset, during the table sweep
 that follows a core reset (128 cycles), during a BIST run and its drain
-and clearing, and while a pair waits in the ingress register because its
-port lacks a credit or the flow table cannot take it.
+and clearing, and while the skid buffer holds a pair, which it takes
+only while the ingress register waits for a credit or for the flow
+table.
 
 Dequeue
 -------
@@ -213,7 +220,9 @@ Requests meet at a port. Two requests to one port in consecutive cycles
 take the first and then the second head in pick order. A request and a
 calendar write at one port in one cycle: the dequeue is served first and
 the write waits one cycle, so the request does not see the descriptor
-being written. Requests to different ports never wait for each other.
+being written. Whether a request in cycle t finds a descriptor that
+``deq_nonempty`` does not count in cycle t is free. Requests to
+different ports never wait for each other.
 
 Decrements. Only a response that carries a descriptor sends its hash bits
 [11:0] back to the flow table, where the entry's count is lowered by one.
@@ -234,14 +243,16 @@ leaves the turn where it was. An enqueue finds its entry's count lowered
 by every decrement of the entry that the bank served before it.
 
 East counts. For each port the block keeps a signed count. It rises by
-one for each calendar write of the port, a few cycles after the write,
+one for each calendar write of the port (in an otherwise idle block a
+descriptor taken in cycle t shows in ``deq_nonempty`` in cycle t+15),
 falls by one for each taken request for the port, one cycle after
 the request, and rises by one again for each empty response of the port,
 in the cycle the response leaves. ``deq_nonempty[p]`` (count at least 1)
 and ``deq_backlog[p]`` (count at least 2) are flop outputs; in cycle t
-they count every request taken up to cycle t-2 and no write reported
-after cycle t-1. The count never exceeds the number of descriptors in
-the calendar that no taken request will claim.
+they count every request taken up to cycle t-2, every empty response
+that left up to cycle t-1, and no write reported after cycle t-1. The
+count never exceeds the number of descriptors in the calendar that no
+taken request will claim.
 
 Request rule. An arbiter that keeps this rule never gets an empty
 response: in cycle t it may request port p on one lane when
@@ -250,6 +261,9 @@ t-1, or when ``deq_backlog[p]`` is high and it had exactly one request for
 p taken in cycle t-1. It never requests one port on both lanes of a
 cycle. A port with a backlog can so be dequeued in every cycle.
 
+A response that carries a descriptor in cycle t has its decrement in
+its bank's queue from cycle t+1, and ``deq_ready`` in cycle t is low
+when a decrement queue held ``DEC_THRESHOLD`` or more in cycle t-1.
 ``deq_ready`` is a flop output. It is low while the core is in reset,
 during the table sweep, during a BIST run with its drain and clearing,
 and while any bank's decrement queue holds ``DEC_THRESHOLD`` = 6 or more
@@ -297,7 +311,7 @@ cycles: ``hreadyout`` low with ``hresp`` high, then both high.
      - ``STATUS``
      - RO
      - 0
-     - [0] ``BIST_BUSY`` (from acceptance to the end of clearing), [1] ``BIST_DONE`` (the last run ended), [2] ``BIST_FAIL`` (some macro failed in the last run), [3] ``SWEEP_BUSY``
+     - [0] ``BIST_BUSY`` (from acceptance until ``BIST_DONE`` sets, through the table sweep), [1] ``BIST_DONE`` (the last run, its clearing and its sweep ended; cleared when a start is accepted), [2] ``BIST_FAIL`` (some macro failed in the last run), [3] ``SWEEP_BUSY``
    * - 0x00C
      - ``ERROR``
      - W1C
@@ -344,7 +358,7 @@ write is answered ERROR and the readies rise again. An accepted start
 runs a March C- test on all 24 macros at once, clears every rank FIFO's
 pointers, occupancy and head age, and sweeps the flow table. Only then
 do the readies rise and ``STATUS.BIST_DONE`` set. ``BIST_START`` while a
-run or a sweep is busy is refused.
+run or a sweep is busy is refused at once, without lowering the readies.
 
 Resets
 ------
@@ -368,7 +382,8 @@ holds for a reset that keeps ``rst_n`` low for an ``hclk`` period or
 longer. A shorter one can pass between two ``hclk`` edges unseen by the
 slave, and ``hrdata`` then follows no rule.
 
-Fabric reset (``hresetn``) alone. The slave returns to idle with
+Fabric reset (``hresetn``) alone, held low for two rising edges of
+``hclk`` or more. The slave returns to idle with
 ``hreadyout`` high. An access that had reached the core before the reset
 may or may not take effect, and no response is given for it, since the
 master is reset too. An access whose address phase comes in the first
