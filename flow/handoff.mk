@@ -6,13 +6,14 @@
 
 # RELEASES
 # Release 2.0 is written from both levels as make signoff signs them off, and
-# compared file by file with release 1.2's manifest. Releases 1.0 to 1.2 are
-# written from their own commits.
+# compared file by file with the manifest of release 2.0's first hand-off,
+# which had one functional timing model and one SDC a mode. Releases 1.0 to
+# 1.2 are written from their own commits.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SCRATCH ?= build/h_handoff
 HANDOFF_TOP_DIR ?= $(TOP_DIR)
 HANDOFF_SIGNOFF_TOP ?= build/so_top
-HANDOFF_REFERENCE ?= runs/release_1_2_handoff.tsv
+HANDOFF_REFERENCE ?= runs/release_2_0_handoff.tsv
 HANDOFF_PARTITION_DIR ?= $(PARTITION_DIR)
 HANDOFF_SIGNOFF_PARTITION ?= build/so_partition
 
@@ -66,10 +67,13 @@ handoff-$(1)-lef:
 	$$(call handoff_session,$(1),scripts/handoff_abstract.tcl,abstract,OUT=$$($(1)_OUT)/$(1).lef)
 	@grep -h "^supply pin\|^closed layers" $(HANDOFF_SCRATCH)/$(1)/abstract.log
 
-handoff-$(1)-models: handoff-$(1)-source $(HANDOFF_SCRATCH)/$(1)/$(1)_model.sdc
+# A model of each mode at each corner.
+handoff-$(1)-models: handoff-$(1)-source $$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SCRATCH)/$(1)/$(1)_$$(mode)_model.sdc)
 	@mkdir -p $$($(1)_OUT)
-	@for corner in $(HANDOFF_CORNERS); do \
-	  $$(MAKE) --no-print-directory handoff-model LEVEL=$(1) CORNER=$$$$corner || exit 1; \
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $$(MAKE) --no-print-directory handoff-model LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner || exit 1; \
+	  done; \
 	done
 
 handoff-$(1)-netlists:
@@ -86,10 +90,17 @@ handoff-$(1)-spef: handoff-$(1)-source
 	  || exit 1; \
 	done
 
+# One SDC for each mode and corner: each port budget counts from the register
+# that the sign-off took at that corner, from the constraints it wrote.
 handoff-$(1)-sdc: handoff-$(1)-source
 	@mkdir -p $$($(1)_OUT)
 	@for mode in $(HANDOFF_MODES); do \
-	  python3 scripts/handoff_sdc.py constraints/$(1)_$$$$mode.sdc $$($(1)_OUT)/$(1)_$$$$mode.sdc || exit 1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    CORNER=$$$$(echo $$$$corner | tr a-z A-Z); \
+	    python3 scripts/handoff_sdc.py constraints/$(1)_$$$$mode.sdc $$($(1)_OUT)/$(1)_$$$${mode}_$$$$corner.sdc \
+	      --signed-off $$($(1)_SIGNOFF)/timing/$$$$mode/$$$$CORNER/effective.sdc \
+	      --run $$(notdir $$($(1)_SIGNOFF)) --corner $$$$CORNER || exit 1; \
+	  done; \
 	done
 
 # Both workloads: the functional drop of the sign-off run and the shift
@@ -123,18 +134,18 @@ handoff-$(1)-spares:
 	$$(call handoff_session,$(1),scripts/spare_list.tcl,spares,OUT=$$($(1)_OUT)/$(1)_spares.tsv)
 	@tail -1 $(HANDOFF_SCRATCH)/$(1)/spares.log
 
-$(HANDOFF_SCRATCH)/$(1)/$(1)_model.sdc: $$(wildcard constraints/$(1)_*.sdc) constraints/srs_grade.sdc scripts/handoff_sdc.py
+$(HANDOFF_SCRATCH)/$(1)/$(1)_%_model.sdc: $$(wildcard constraints/$(1)_*.sdc) constraints/srs_grade.sdc scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
-	python3 scripts/handoff_sdc.py --no-driving-cells constraints/$(1)_func.sdc $$@
+	python3 scripts/handoff_sdc.py --no-driving-cells constraints/$(1)_$$*.sdc $$@
 endef
 
-# One timing model: make handoff-model LEVEL=hillock_srs CORNER=ss
+# One timing model: make handoff-model LEVEL=hillock_srs MODE=shift CORNER=ss
 .PHONY: handoff-model
 handoff-model:
-	$(call handoff_session,$(LEVEL),scripts/handoff_model.tcl,model_$(CORNER),\
-	  CORNER=$(call upper,$(CORNER)) MODEL_SDC=$(HANDOFF_SCRATCH)/$(LEVEL)/$(LEVEL)_model.sdc \
-	  OUT=$(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_$(CORNER).lib $(call handoff_flat,$(call upper,$(CORNER))))
-	@echo "$(LEVEL)_$(CORNER).lib: written"
+	$(call handoff_session,$(LEVEL),scripts/handoff_model.tcl,model_$(MODE)_$(CORNER),\
+	  CORNER=$(call upper,$(CORNER)) MODEL_SDC=$(HANDOFF_SCRATCH)/$(LEVEL)/$(LEVEL)_$(MODE)_model.sdc \
+	  OUT=$(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_$(MODE)_$(CORNER).lib $(call handoff_flat,$(call upper,$(CORNER))))
+	@echo "$(LEVEL)_$(MODE)_$(CORNER).lib: written"
 
 # Flat timing inputs at one corner: netlists and the sign-off's SPEF.
 handoff_flat = PARTITION_NETLIST=$(HANDOFF_PARTITION_DIR)/final.v TOP_NETLIST=$(HANDOFF_TOP_DIR)/final.v \
@@ -205,8 +216,8 @@ handoff:
 # only.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_SCRATCH)/checks
 HANDOFF_MODEL_TOLERANCE_PS := 3.0
-HANDOFF_CHECKS := handoff-model-check handoff-lef-check
-.PHONY: $(HANDOFF_CHECKS) handoff-model-check-bad handoff-lef-check-bad
+HANDOFF_CHECKS := handoff-model-check handoff-lef-check handoff-sdc-check
+.PHONY: $(HANDOFF_CHECKS) handoff-model-check-bad handoff-lef-check-bad handoff-sdc-check-bad
 
 handoff-check:
 	@passed=0; failed=0; \
@@ -220,16 +231,35 @@ handoff-check:
 	echo "hand-off checks: $$passed of $$((passed + failed)) targets passed"; \
 	test $$failed -eq 0
 
-handoff-model-check: handoff-model-check-hillock_srs handoff-model-check-srs_partition
+HANDOFF_MODEL_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  handoff-model-check-$(level)-$(mode)))
+.PHONY: $(HANDOFF_MODEL_CHECKS)
+handoff-model-check: $(HANDOFF_MODEL_CHECKS)
 handoff-lef-check: handoff-lef-check-hillock_srs handoff-lef-check-srs_partition
+handoff-sdc-check: handoff-sdc-check-srs_partition handoff-sdc-check-hillock_srs
 
-# The model of each level at SS and FF against flat timing of the routed
-# level, port by port.
-handoff-model-check-%:
-	$(call layout_check,scripts/handoff_model_check.tcl,$(HANDOFF_CHECK_DIR)/$*/model,model against flat timing,\
-	  LEVEL=$* THREADS=$(HANDOFF_THREADS) TOLERANCE_PS=$(HANDOFF_MODEL_TOLERANCE_PS) \
-	  MODEL_SDC=$(HANDOFF_SCRATCH)/$*/$*_model.sdc MODEL_LIB=$(HANDOFF_DIR)/$*/$*_corner.lib \
-	  EXTRA_MODEL_SDC=$(MODEL_CHECK_EXTRA_SDC) $(call handoff_flat,CORNER))
+# The model of each level and mode at SS and FF against flat timing of the
+# routed level under the same constraints, port by port.
+define handoff_model_check
+handoff-model-check-$(1)-$(2):
+	$$(call layout_check,scripts/handoff_model_check.tcl,$$(HANDOFF_CHECK_DIR)/$(1)/model_$(2),model against flat timing,\
+	  LEVEL=$(1) MODE=$(2) THREADS=$$(HANDOFF_THREADS) TOLERANCE_PS=$$(HANDOFF_MODEL_TOLERANCE_PS) \
+	  MODEL_SDC=$$(HANDOFF_SCRATCH)/$(1)/$(1)_$(2)_model.sdc MODEL_LIB=$$(HANDOFF_DIR)/$(1)/$(1)_$(2)_corner.lib \
+	  EXTRA_MODEL_SDC=$$(MODEL_CHECK_EXTRA_SDC) $$(call handoff_flat,CORNER))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_model_check,$(level),$(mode)))))
+
+# Every hand-off SDC of the level read alone, in a timer session without the
+# sign-off's procedures or the flow's settings, against the constraints that
+# the sign-off wrote for its mode and corner. HANDOFF_SDC replaces each SDC,
+# and HANDOFF_SDC_SCOPE can narrow the modes and corners.
+HANDOFF_SDC_JOBS := 4
+handoff-sdc-check-%:
+	@python3 scripts/handoff_sdc_check.py --level $* --handoff-dir $(HANDOFF_DIR)/$* \
+	  --signoff $(call handoff_signoff,$*) --partition-dir $(HANDOFF_DIR)/srs_partition \
+	  --out-dir $(HANDOFF_CHECK_DIR)/$*/sdc --platform-dir $(PLATFORM_DIR) --sta $(STA) \
+	  --jobs $(HANDOFF_SDC_JOBS) $(if $(HANDOFF_SDC),--sdc $(HANDOFF_SDC)) $(HANDOFF_SDC_SCOPE)
 
 # The abstract of each level against its GDS: outline, pin names, layers and
 # shapes.
@@ -241,10 +271,29 @@ handoff-lef-check-%:
 
 # BAD INPUTS
 # The model timed without the constraints' 5% derates, which it needs from
-# the user, and a partition abstract with one pin moved by half a micron.
+# the user, a partition abstract with one pin moved by half a micron, and an
+# SDC that sources the sign-off's procedures.
 handoff-model-check-bad:
-	@$(MAKE) --no-print-directory handoff-model-check-hillock_srs HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)/bad \
+	@$(MAKE) --no-print-directory handoff-model-check-hillock_srs-func HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)/bad \
 	  MODEL_CHECK_EXTRA_SDC=tests/cases/handoff_no_derates.sdc
+
+# Two bad SDCs of the partition: its functional constraints with the port
+# budget procedures still sourced, as the hand-off wrote them before it
+# resolved the budgets, and the hand-off's SDC of SS checked as that of FF.
+# The target fails, as the others do, when the check failed on both.
+handoff-sdc-check-bad:
+	@mkdir -p $(HANDOFF_CHECK_DIR)/bad
+	@python3 scripts/handoff_sdc.py --no-driving-cells constraints/srs_partition_func.sdc \
+	  $(HANDOFF_CHECK_DIR)/bad/srs_partition_sourcing.sdc
+	@caught=0; \
+	$(MAKE) --no-print-directory handoff-sdc-check-srs_partition HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)/bad \
+	  HANDOFF_SDC=$(HANDOFF_CHECK_DIR)/bad/srs_partition_sourcing.sdc HANDOFF_SDC_SCOPE="--modes func --corners ss" \
+	  || caught=$$((caught + 1)); \
+	$(MAKE) --no-print-directory handoff-sdc-check-srs_partition HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)/bad_corner \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/srs_partition/srs_partition_func_ss.sdc HANDOFF_SDC_SCOPE="--modes func --corners ff" \
+	  || caught=$$((caught + 1)); \
+	echo "hand-off SDC check on its bad inputs: $$caught of 2 failed"; \
+	test $$caught -ne 2
 
 handoff-lef-check-bad:
 	@mkdir -p $(HANDOFF_CHECK_DIR)/bad

@@ -4,7 +4,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 
 # An input path may hold CORNER or corner, for a set of files with one a
-# corner (SS.spef, hillock_srs_ss.lib).
+# corner (SS.spef, hillock_srs_func_ss.lib).
 proc need_file {path} {
   global corner
   set path [string map [list CORNER $corner corner [string tolower $corner]] $path]

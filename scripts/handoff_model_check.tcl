@@ -38,6 +38,7 @@ proc percentile {sorted fraction} {
 # routed level and once on the model, and compares the port figures.
 if {![info exists ::env(SIDE)]} {
   set start [clock seconds]
+  set subject [string trim "$::env(LEVEL) [expr {[info exists ::env(MODE)] ? $::env(MODE) : {}}]"]
   set failures {}
   set table [open $out_dir/errors.tsv w]
   puts $table [join {corner port direction check kind flat_ps model_ps error_ps} "\t"]
@@ -130,10 +131,10 @@ if {![info exists ::env(SIDE)]} {
 
   set seconds [expr {[clock seconds] - $start}]
   if {$failures ne {}} {
-    verdict "model against flat timing FAIL: $::env(LEVEL), [join [lrange $failures 0 3] {; }]"
+    verdict "model against flat timing FAIL: $subject, [join [lrange $failures 0 3] {; }]"
   }
   verdict [format "model against flat timing PASS: %s, worst %+.2f ps (%s), tolerance %.1f ps, %d s" \
-    $::env(LEVEL) $worst_error $worst_where $tolerance $seconds]
+    $subject $worst_error $worst_where $tolerance $seconds]
 }
 
 # SESSION
