@@ -647,9 +647,10 @@ supply straps (``runs/release_2_0_lef.txt`` compares the two LEFs), so the
 chip's floorplan, bumps and routing to the block stand. A chip that holds
 1.2 must take again from 2.0's hand-off:
 
-* the timing models of both levels at 1 GHz, and the block's SDCs, whose
-  core-period bounds are now 1,000 ps and whose ``scan_out`` budget in
-  func and bist is 100 ps;
+* the timing models of both levels at 1 GHz, one for each mode and corner,
+  and the block's SDCs, one for each mode and corner, whose core-period
+  bounds are now 1,000 ps and whose ``scan_out`` budget in func and bist
+  is 100 ps;
 * the netlists, parasitics, chain description and spare list, since the
   cells and their order are new;
 * the power and drop figures: 205.1 mW for the block at the functional
@@ -678,9 +679,10 @@ Hand-off views
 ``make handoff`` writes the views of both levels into
 ``build/handoff/hillock_srs/`` and ``build/handoff/srs_partition/``, and a
 manifest with the size and hash of every file and the commit it was
-written from. The hand-off of release 2.0 holds 44 files (867 MB) with
-every view written. It was made on the build of the clean run, in its
-checkout at d02a403.
+written from. The hand-off of release 2.0 holds 68 files (882 MB) with
+every view written. It was written at commit 3ba0d20 from the layouts and
+sign-off runs of the clean run at 84e29f5, which are those of d02a403
+(the record Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -697,10 +699,15 @@ checkout at d02a403.
      - \-
      - the outline, the signal pins, the M9 straps as ``VDD`` and ``VSS``
        pins and M1 to M9 blocked over the outline
-   * - timing models (Liberty)
-     - SS, TT, FF
-     - flat timing of the routed level under its functional constraints,
-       without driving cells, and the macros' typical-only views
+   * - timing models (Liberty), ``<level>_<mode>_<corner>.lib``
+     - func, shift, bist; SS, TT, FF
+     - flat timing of the routed level under the constraints of the
+       model's mode, without driving cells, and the macros' typical-only
+       views. The partition's models leave ``scan_en`` free in every mode,
+       as the flow's timing views do, so they hold its arcs against
+       ``clk``. The top's shift models time ``scan_en[k]``, the 40
+       ``scan_in`` and the 40 ``scan_out`` against the shift clock of their
+       group
    * - netlists
      - \-
      - the routed netlist, and one with the fill and tap cells and the
@@ -709,9 +716,13 @@ checkout at d02a403.
      - SS, TT, FF
      - the sign-off's extraction. ASAP7 has one set of rules, so the
        three files are the same.
-   * - constraints (SDC)
-     - func, shift, bist
-     - the block's constraints of each mode
+   * - constraints (SDC), ``<level>_<mode>_<corner>.sdc``
+     - func, shift, bist; SS, TT, FF
+     - the level's constraints of each mode, with the files they source
+       inlined and each port budget's reference register written in as
+       the level's sign-off run took it at that corner (the register
+       nearest the mean clock arrival differs by corner). They source
+       nothing and read no setting of the flow, and clocks are propagated
    * - drop maps and data
      - functional, shift
      - the sign-off's functional drop and the own checks' shift drop, VDD
@@ -726,12 +737,28 @@ checkout at d02a403.
 
 The timing models carry no derate of their own. The chip must time them
 with the constraints' 5% early and late derates, as the top's sign-off
-times the partition's view. So timed, the top's models lie within 1.22 ps
-(SS) and 0.65 ps (FF) of flat timing of the routed levels at every port,
-and the partition's within 0.49 ps (SS) and 0.44 ps (FF). No model reads
-more than 0.37 ps optimistic (the hand-off's model check at d02a403).
-Without the derates the top's model of release 1.1 read up to 47.2 ps
-optimistic at SS. That check on a bad input was not repeated for 2.0.
+times the partition's view. So timed, in each mode and under that mode's
+constraints, the top's functional and BIST models lie within 1.22 ps (SS)
+and 0.65 ps (FF) of flat timing of the routed levels at every port, its
+shift models within 0.89 ps and 0.52 ps, and the partition's models
+within 0.49 ps and 0.44 ps. No model reads more than 0.37 ps optimistic.
+Without the derates the top's functional model reads 734 ports' paths
+optimistic by more than 3 ps at each corner. All figures are from the
+hand-off's checks at 3ba0d20.
+
+The top's shift models time the scan ports of each group against its
+shift clock; they also keep clock-to-output arcs from the shift clocks to
+the functional outputs, which the block's shift constraints declare false
+and the model writer does not carry. The chip keeps those outputs false in
+shift, as it keeps its own receivers in shift (see Scan).
+
+The SDCs are written for the routed level: each one fixes the clocks as
+propagated and counts every port budget from the clock pin of the register
+that the level's sign-off took as the clock's mean arrival at that corner
+(a table ``srs_reference`` at its head). Read alone in OpenSTA with the
+level's netlist and one corner's cells, every one of the 18 gives the
+constraints that the sign-off timed, line for line (the hand-off's SDC
+check at 3ba0d20).
 
 Each corner's view is written in a layout session that has only that
 corner's libraries loaded. With several corners loaded, the fast view
@@ -772,6 +799,10 @@ Open items and known limits
   break (``so_top`` and ``so_partition`` at d02a403).
 * The partition's timing views read at most 2.3 ps optimistic against flat
   timing at the partition pins (own checks of the clean run at d02a403).
+* The hand-off's models and SDCs were checked against flat timing and
+  against the sign-off's constraints, not by timing the block at the chip
+  with them. The top's SDCs were read with the partitions as the
+  partition's hand-off model.
 * The own check of flat timing runs in the sign-off's timer (OpenSTA).
   The placer's timer, which ran it up to the clean run at da78658, counts
   an output's budget from the early arrival of its reference register,
@@ -798,12 +829,15 @@ Runs
 
 Every figure above comes from the clean run of release 2.0, made by
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh checkout of commit
-d02a403 with an empty build folder, and from the hand-off made after it in
-the same checkout, unless it names another release. That run rebuilt the
-layouts of the clean runs at da78658 and cf69ec8 unchanged (same netlists and DEF), and
+d02a403 with an empty build folder, unless it names another release or
+the hand-off. That run rebuilt the layouts of the clean runs at da78658
+and cf69ec8 unchanged (same netlists and DEF), and
 every timing, drop and area figure came out equal; the power at the
 workload moved with the mended testbench's stimulus (205.1 against
-205.2 mW). The folders are those of that checkout's ``build``. The section
+205.2 mW). The folders are those of that checkout's ``build``. The
+hand-off views and their checks come from the second hand-off of release
+2.0, written at 3ba0d20 on the build of a later clean run at 84e29f5 that
+rebuilt the same layouts with every sign-off figure equal. The section
 Release 1.2 and the figures named as release 1.1's come from the clean
 runs and hand-offs of those releases (the records Clean sign-off runs of
 both levels and Hand-off views).
@@ -836,5 +870,9 @@ both levels and Hand-off views).
        PASS
      - ``build/so_partition_release``, ``build/so_top_release``, d02a403
    * - hand-off
-     - ``make handoff`` and ``make handoff-check`` on the files above
-     - ``build/handoff``, ``build/h_handoff``, d02a403
+     - ``make handoff``, ``make handoff-check`` and ``make
+       handoff-check-fail`` on the layouts and sign-off runs (both SIGNOFF
+       PASS, 29 and 31 checks) of the clean run at 84e29f5, with the
+       same layouts as d02a403
+     - ``build/handoff``, ``build/h_handoff`` of that run, written at
+       3ba0d20

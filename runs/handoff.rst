@@ -20,14 +20,112 @@ and its first hand-offs were written from an open run of the top; the
 hand-off below is written from passing runs of both levels. The check
 prints the verdict it took. On a report whose verdict is FAIL it refuses the run.
 
-Release 2.0
------------
+Release 2.0, second hand-off
+----------------------------
 
-``make handoff`` writes release 2.0 from ``build/srs_partition`` and
-``build/hillock_srs`` with the clean run's ``so_partition`` and ``so_top``,
-both PASS, and compares it with ``runs/release_1_2_handoff.tsv``. On the
-clean run of release 2.0 (``signoff_clean.rst``), in its checkout at
-d02a403, while ``signoff run --release`` of the top ran beside it:
+The first hand-off of release 2.0 (below) wrote each level's timing
+models from its functional constraints alone, and the partition's with
+``scan_en`` held at 0, so the chip could not time the scan ports of the
+block in shift from them. Its SDCs sourced the sign-off command's SDC
+procedures and called ``at_mean_arrival``, so a timer without that
+command stopped at their second line. The second hand-off, on the same
+layouts, writes a model of each mode (func, shift, bist) at each corner,
+the partition's with ``scan_en`` free as the flow's timing views leave
+it, and one SDC a mode and corner with each port budget's reference
+register written in as the sign-off took it (Views). The model check runs
+in every mode, and a new check reads every hand-off SDC alone and compares
+it with the sign-off's constraints.
+
+It was made by ``make handoff``, ``make handoff-check`` and ``make
+handoff-check-fail`` in the checkout of the clean run at 84e29f5
+(``/work/clean27``, build ``/var/cache/hillock-clean27``,
+``signoff_clean.rst``), moved to commit 3ba0d20, which changes only the
+hand-off flow and the documents. The clean run's layouts are those of
+d02a403: the manifest finds both GDS, both netlists, both LEFs, the drop
+data and maps, the chain descriptions and the spare lists equal by hash
+to the first hand-off's.
+
+.. code-block:: text
+
+   sign-off run build/so_partition: srs_partition PASS, 5 inputs unchanged
+   sign-off run build/so_top: hillock_srs PASS, 5 inputs unchanged
+   manifest: 68 files, 882 MB, commit 3ba0d20e4263
+   manifest against runs/release_2_0_handoff.tsv: 26 unchanged, 6 changed, 36 new, 12 missing
+   hand-off: 277 s, views not written: none
+   model against flat timing PASS: srs_partition func, worst +0.14 ps (rsp_word[25] setup register FF), tolerance 3.0 ps, 3 s
+   model against flat timing PASS: srs_partition shift, worst +0.14 ps (rsp_word[25] setup register FF), tolerance 3.0 ps, 4 s
+   model against flat timing PASS: srs_partition bist, worst +0.14 ps (rsp_word[25] setup register FF), tolerance 3.0 ps, 3 s
+   model against flat timing PASS: hillock_srs func, worst +0.37 ps (hrdata[2] setup register SS), tolerance 3.0 ps, 13 s
+   model against flat timing PASS: hillock_srs shift, worst +0.01 ps (scan_in[31] setup register SS), tolerance 3.0 ps, 18 s
+   model against flat timing PASS: hillock_srs bist, worst +0.37 ps (hrdata[2] setup register SS), tolerance 3.0 ps, 13 s
+   abstract against GDS PASS: hillock_srs, 611 pins, 661 shapes on M4 M6 M7 M9, outline 347.49 x 232.74 um, VDD VSS against drawn metal
+   abstract against GDS PASS: srs_partition, 331 pins, 425 shapes on M5 M6, outline 167.454 x 85.05 um
+   hand-off SDC PASS: srs_partition, 9 SDCs read alone with no message, 8955 constraint lines equal to the sign-off's, 32 s
+   hand-off SDC PASS: hillock_srs, 9 SDCs read alone with no message, 18153 constraint lines equal to the sign-off's, 42 s
+   hand-off checks: 3 of 3 targets passed
+   hand-off checks on bad inputs: 3 of 3 failed
+
+``runs/release_2_0_second_handoff.tsv`` is its manifest, written by
+``scripts/handoff_manifest.py`` against the first hand-off's. The 6
+changed files are the SPEFs, which the sign-off's extraction writes anew
+with its ``*DATE`` line; the 12 missing are the first hand-off's models
+and SDCs, whose names now carry the mode and corner, and the 36 new are
+the 18 models and 18 SDCs that replace them.
+
+.. list-table:: The registers whose clock pin each port budget counts from (sign-off runs of 84e29f5)
+   :header-rows: 1
+
+   * - level, modes, clock
+     - SS
+     - TT
+     - FF
+   * - srs_partition, all three modes, ``clk``
+     - ``u_port2.age[6][4]``
+     - ``u_port0.age[13][7]``
+     - ``u_port2.matrix_row[3].matrix_column[9].older_q``
+   * - hillock_srs, func and bist, ``clk``
+     - ``u_table.g_bank[6].u_bank.g_entry[2].word[40]``
+     - ``u_csr.g_threshold[16].value[4]``
+     - ``u_table.g_bank[2].u_bank.g_entry[3].word[27]``
+   * - hillock_srs, func and bist, ``hclk``
+     - ``u_bridge.answer_error``
+     - ``u_bridge.addr[10]``
+     - ``u_bridge.hrdata[7]``
+   * - hillock_srs, shift, ``scan_clk0``
+     - ``u_table.g_bank[0].u_bank.g_entry[2].word[26]``
+     - ``u_table.g_bank[0].u_bank.g_entry[1].word[56]``
+     - ``u_table.g_bank[1].u_bank.s1_rank[4]``
+   * - hillock_srs, shift, ``scan_clk1``
+     - ``u_table.g_bank[3].u_bank.g_entry[5].word[52]``
+     - ``u_table.g_bank[3].u_bank.g_entry[4].word[19]``
+     - ``u_table.g_bank[4].u_bank.g_entry[1].word[34]``
+   * - hillock_srs, shift, ``scan_clk2``
+     - ``u_table.g_bank[5].u_bank.entry_rank[4][2]``
+     - ``u_table.g_bank[5].u_bank.g_dec[2].index[5]``
+     - ``u_table.g_bank[6].u_bank.g_entry[1].word[23]``
+   * - hillock_srs, shift, ``scan_clk3``
+     - ``u_csr.g_threshold[6].value[26]``
+     - ``u_csr.g_threshold[10].value[1]``
+     - ``u_csr.g_threshold[8].value[4]``
+
+In shift the top's models time ``scan_en[k]``, the ten ``scan_in`` of
+group k and the ``scan_out`` of the chains that end in it (8, 14, 10 and 8
+for groups 0 to 3) against ``scan_clk<k>``, 170 port paths a corner. The
+partition's functional model has 656 port paths where the first hand-off's
+had 654: ``scan_en``'s setup and hold against ``clk``. The bist models of
+both levels equal their functional models but for the library's name and,
+at FF, the minimum period of ``clk`` (562.4 against 600.3 ps at the top),
+since the BIST select only changes paths inside the level.
+
+Release 2.0, first hand-off
+---------------------------
+
+``make handoff`` wrote release 2.0's first hand-off from
+``build/srs_partition`` and ``build/hillock_srs`` with the clean run's
+``so_partition`` and ``so_top``, both PASS, and compared it with
+``runs/release_1_2_handoff.tsv``. On the clean run of release 2.0
+(``signoff_clean.rst``), in its checkout at d02a403, while ``signoff run
+--release`` of the top ran beside it:
 
 .. code-block:: text
 
@@ -141,8 +239,8 @@ Views
      - ``scripts/handoff_abstract.tcl``: ``write_abstract_lef
        -bloat_occupied_layers`` on the final database
    * - timing models
-     - ``<level>_{ss,tt,ff}.lib``
-     - ``scripts/handoff_model.tcl``, one corner a session
+     - ``<level>_{func,shift,bist}_{ss,tt,ff}.lib``
+     - ``scripts/handoff_model.tcl``, one mode and corner a session
    * - netlists
      - ``<level>.v``, ``<level>_physical.v``
      - ``scripts/handoff_netlist.tcl``: without and with the fill and tap
@@ -151,9 +249,10 @@ Views
      - ``<level>_{ss,tt,ff}.spef``
      - copies of the sign-off run's extraction
    * - constraints
-     - ``<level>_{func,shift,bist}.sdc``
-     - ``scripts/handoff_sdc.py``: the committed mode SDC with the level's
-       common file (and, for BIST, the functional file) inlined
+     - ``<level>_{func,shift,bist}_{ss,tt,ff}.sdc``
+     - ``scripts/handoff_sdc.py``: the committed mode SDC with the files it
+       sources inlined, and the port budgets' reference registers of the
+       sign-off run at that corner written in
    * - drop maps and data
      - ``ir/<level>_{func,shift}.png`` and ``_{VDD,VSS}.csv``
      - the sign-off run's functional drop and the own checks' shift drop,
@@ -171,10 +270,23 @@ Views
        sha256, the commit (``dirty`` when the tree has changes) and the
        views that were not written
 
-The SDCs keep their ``source`` of the sign-off command's SDC procedures
-(``at_mean_arrival``), which are installed with that command and are not
-part of the project. The sign-off's report hashes the mode SDCs but not the common
-files, so the inlined common part is vouched for by the commit alone.
+The mode SDCs count each port budget from ``at_mean_arrival``, one of the
+sign-off command's SDC procedures, which picks the register nearest the
+clock's mean arrival in the session that reads it. The sign-off times
+each corner in a session of its own, so the register differs by corner,
+and writes the constraints as it read them into its run
+(``timing/<mode>/<CORNER>/effective.sdc``). The hand-off SDC of a mode and
+corner takes each clock's reference pin from there: a table
+``srs_reference`` takes the place of the procedures' ``source`` line, and
+each call becomes ``-clock <clock> -reference_pin [get_pins
+$srs_reference(<clock>)]``. The flow's settings that the constraints test
+are fixed as the sign-off read them: ``::clock_tree_built`` as 1 (clocks
+propagated) and ``::no_driving_cell`` as 0 (driving cells set, the
+partition's ``scan_en`` held at 0 in func and bist). The script fails if
+the result still sources a file, names a port budget procedure or reads a
+global setting. The sign-off's report hashes the mode SDCs but not the
+common files, so the inlined common part is vouched for by the commit and
+by the SDC check below.
 
 Decisions
 ---------
@@ -185,9 +297,21 @@ Decisions
   would add their error to the top's model, and the model is then
   compared with exactly the timing it was written from. The calendar RAMs
   take the 10% derate that the partition's constraints give.
-* Both levels' models are written from the functional SDC with the
+* Each level's models are written from each mode's SDC with the
   ``set_driving_cell`` lines dropped, which would otherwise count the
-  clock port's driver into every arc. The netlists have no supply ports,
+  clock port's driver into every arc, and with ``::no_driving_cell`` fixed
+  as 1, as the flow's timing views read it, so that the partition's
+  ``scan_en`` stays free and keeps its arcs. Up to the first hand-off of
+  release 2.0 only the functional SDC was used and the partition's
+  ``scan_en`` was held at 0: against that model the new functional model
+  of the partition at SS differs only in ``scan_en``'s setup and hold arcs
+  (the ``scan_in`` arcs were there and are equal, table names aside).
+* The model writer leaves out path exceptions with ``-to`` or
+  ``-through`` and says so. The top's shift constraints declare the
+  functional ports false, so its shift models keep clock-to-output arcs
+  from the shift clocks to the functional outputs; they have no checks on
+  the functional inputs, whose exceptions are ``-from``. The chip keeps
+  those outputs false in shift as the block's constraints do. The netlists have no supply ports,
   so the session gives the design ``VDD`` and ``VSS`` ports, and the model
   carries their ``pg_pin`` groups and voltages.
 * The models carry no derate. They must be timed with the constraints'
@@ -214,9 +338,10 @@ Decisions
 Model against flat timing
 -------------------------
 
-``handoff-model-check`` times each level twice at SS and FF: flat, as
-above, and as one instance of its own model in a wrapper with the level's
-ports. Both read the same model SDC, and the clocks are propagated after
+``handoff-model-check`` times each level in each mode
+(``handoff-model-check-<level>-<mode>``) twice at SS and FF: flat, as
+above, and as one instance of that mode's model in a wrapper with the
+level's ports. Both read the same model SDC of the mode, and the clocks are propagated after
 it, so port delays count from the clock ports on both sides (the model has
 no registers to take a mean arrival from). For each port we take the worst
 setup and hold slack of its paths: port to port first, then, with those
@@ -231,6 +356,63 @@ uncertainty of the block's constraints. The model's own error comes from
 looking its tables up between their slew and load points, which stays near
 1 ps. A wrong arc (a lost derate, clock path or corner) shows in tens of
 ps.
+
+On the second hand-off of release 2.0 (above), the error of each model
+in ps (model slack less flat slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - modes
+     - corner
+     - paths
+     - error, lowest to highest
+     - magnitude, median, 95%, largest
+   * - hillock_srs
+     - func, bist
+     - SS
+     - 1,282
+     - -1.22 to +0.37
+     - 0.11, 0.93, 1.22
+   * - hillock_srs
+     - func, bist
+     - FF
+     - 1,282
+     - -0.65 to +0.03
+     - 0.08, 0.45, 0.65
+   * - hillock_srs
+     - shift
+     - SS
+     - 170
+     - -0.89 to +0.01
+     - 0.01, 0.70, 0.89
+   * - hillock_srs
+     - shift
+     - FF
+     - 170
+     - -0.52 to +0.01
+     - 0.00, 0.37, 0.52
+   * - srs_partition
+     - func, shift, bist
+     - SS
+     - 656
+     - -0.49 to +0.12
+     - 0.00, 0.21, 0.49
+   * - srs_partition
+     - func, shift, bist
+     - FF
+     - 656
+     - -0.44 to +0.14
+     - 0.00, 0.14, 0.44
+
+No path was in the model alone, and none that flat timing has is missing
+from a model. The top's 170 shift paths are the 44 scan inputs' setup and
+hold, the 40 ``scan_out``'s, and the setup bounds of ``rst_n`` and
+``hresetn``. The largest errors are pessimistic, on register-to-port
+paths. The shift mode's figures are those of the model under the same
+shift constraints; the functional ports, which those constraints declare
+false, are not compared.
 
 The figures below are from the hand-off of release 1.1's clean sign-off
 run. Its views and checks were written by ``make handoff`` and ``make
@@ -315,11 +497,47 @@ M9 instead. A line of a pin that the check does not read fails it.
    abstract against GDS PASS: hillock_srs, 611 pins, 661 shapes on M4 M6 M7 M9, outline 347.49 x 232.74 um, VDD VSS against drawn metal
    abstract against GDS PASS: srs_partition, 331 pins, 425 shapes on M5 M6, outline 167.454 x 85.05 um
 
+Hand-off SDCs against the sign-off's
+------------------------------------
+
+``handoff-sdc-check`` (``scripts/handoff_sdc_check.py``) reads each
+hand-off SDC of a level in an OpenSTA session of its own
+(``scripts/handoff_sdc_check.tcl``) that loads the kit's cells of one
+corner, the macros' views and the level's hand-off netlist, and, for the
+top, the partition's hand-off model of the same mode and corner as the
+partitions' cell. Nothing else is loaded or sourced. The check fails on
+any warning or error while the SDC is read, when the session has
+``at_mean_arrival`` or ``mean_clock_arrival`` defined after it, when the
+session does not finish (it ends with a timing update, as a first report
+would), and when the constraints that the session writes out differ in
+any line, sorted and without comments, from those that the sign-off run
+wrote for the same mode and corner. On the second hand-off of release 2.0
+all 18 SDCs were equal to the sign-off's, 994 to 996 lines an SDC for
+the partition and 1,846 (func), 1,847 (bist) and 2,358 (shift) for the
+top, in 32 and 42 s with four sessions side by side.
+
 Bad inputs
 ----------
 
 ``make handoff-check-fail`` runs each check on a bad input and passes when
-both fail. Both ran on the views of the hand-off of release 1.1's clean
+all fail. On the second hand-off of release 2.0 it gave ``hand-off checks
+on bad inputs: 3 of 3 failed`` (39 s):
+
+.. code-block:: text
+
+   model against flat timing FAIL: hillock_srs func, SS: 734 port paths optimistic by more than 3.0 ps; FF: 734 port paths optimistic by more than 3.0 ps
+   abstract against GDS FAIL: hillock_srs, ..., 2 mismatches: pin hsel: LEF shapes on M7 off its GDS pin, ...
+   hand-off SDC FAIL: srs_partition, 1 of 1 SDCs: srs_partition_func_ss: the session failed (Error: handoff_sdc_check.tcl, 41 the SDC defined at_mean_arrival, one of the sign-off's port budget procedures)
+   hand-off SDC FAIL: srs_partition, 1 of 1 SDCs: srs_partition_func_ff: 656 lines only in the hand-off's, 656 only in the sign-off's
+   hand-off SDC check on its bad inputs: 2 of 2 failed
+
+The SDC check's bad inputs are the partition's functional constraints as
+the first hand-off wrote them, still sourcing the procedures, and the
+partition's hand-off SDC of SS checked as that of FF, whose reference
+register differs.
+
+The paragraphs below are from release 1.1's hand-off, when
+``make handoff-check-fail`` ran two checks and passed when both failed. Both ran on the views of the hand-off of release 1.1's clean
 run, in another checkout of commit d90e252 with ``HANDOFF_DIR``,
 ``HANDOFF_SCRATCH``, ``TOP_DIR``, ``PARTITION_DIR`` and both
 ``HANDOFF_SIGNOFF_*`` set to the clean run's folders. They took 16 s with
@@ -352,6 +570,12 @@ check. Neither was repeated on the 1.1 run.
 Sizes and times
 ---------------
 
+The second hand-off of release 2.0 holds 68 files, 882 MB: 18 models of
+0.85 to 0.92 MB (partition) and 1.26 to 1.95 MB (top; the shift models are
+the smaller) and 18 SDCs of 3 to 7 kB in place of the first's 6 models and
+6 SDCs. ``make handoff`` took 277 s, of which 225 s were the top's nine
+models, and ``make handoff-check`` 136 s.
+
 The clean run's set at commit d90e252 holds 44 files, 881 MB, with no
 view left unwritten (``manifest: 44 files, 881 MB, commit
 d90e252a300d``). The two files more than in release 1.0 are the levels'
@@ -368,6 +592,14 @@ Open
 
 * Both sides of the model check use the router's timer. How the models
   read in the sign-off's timer is not checked here.
+* The SDC check compares the constraints that a session holds with the
+  sign-off's, line by line. It does not time the level with the hand-off
+  SDCs against the sign-off's slack figures; its timing update only shows
+  that a session with them runs to the end. It reads the top's SDCs with
+  the partitions as the hand-off's model, not as their netlists.
+* The top's shift models keep clock-to-output arcs from the shift clocks
+  to the functional outputs, which the shift constraints declare false;
+  the model writer leaves out exceptions with ``-to`` and says so.
 * The routed chain description of the top agrees with the placed one that
   the scan shift simulation used (chain, ports, length, latches, first and
   last flop, all eight chains of the clean run), but was not simulated

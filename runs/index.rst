@@ -543,6 +543,18 @@ clock tree. Area is the placed cell area without macros.
      - 0
      - 4,594 and 7,384 (28,441 and 43,781 cells)
      - ``signoff_clean.rst``
+   * - clean-2.0d
+     - both levels
+     - sign-off, clean run at 84e29f5 on a new machine (partition PASS and
+       top PASS), the layouts of clean-2.0 rebuilt equal; the second
+       hand-off of release 2.0 written from it at 3ba0d20
+     - +38.9 and +16.3 (sign-off)
+     - 0
+     - +15.0 and +12.2 (sign-off)
+     - 0
+     - 0
+     - 4,594 and 7,384
+     - ``signoff_clean.rst``, ``handoff.rst``
 
 Records that are not layout runs:
 

@@ -72,10 +72,41 @@ the top's power 205.08 against 205.22 mW, the partition's 30.52 against
      - 488.0 ps, 146.4 ps (registers and macros; the clock check passed)
      - \-
 
+The clean run at 84e29f5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a new machine, ``make signoff`` (without ``--record``) ran again from a
+fresh clone at commit 84e29f5, whose flow is that of d02a403 (later
+commits change records only), in ``/work/clean27`` with build folder
+``/var/cache/hillock-clean27``, and took 4,304 s with nothing beside it.
+It rebuilt the same layouts: the second hand-off of release 2.0, written
+from it, finds both GDS, both final netlists and both LEFs equal by hash
+to the first's (``handoff.rst``). Every figure equals the run at d02a403:
+
+.. code-block:: text
+
+   SIGNOFF PASS srs_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=30.52 period_ns=1 setup_slack_ns=0.038896 hold_slack_ns=0.014972 ...
+   SIGNOFF PASS hillock_srs: 31 passed; not applicable: frozen, antenna, rebuilt
+   figures: bench_enqueue_rate=1.989 bench_dequeue_rate=1.989 bench_dequeue_latency=7 ... power_mw=205.08
+     period_ns=1 setup_slack_ns=0.016312 hold_slack_ns=0.012165 ...
+   flat timing PASS: hillock_srs (routed), worst setup +17.2 ps (func SS, floor +25 ps MISSED),
+     worst hold +14.7 ps (func FF, floor +10 ps met), across the partition pins 116.5 and 17.1 ps,
+     shift hold across the partition pins 26.2 ps (FF, floor +20 ps met), 6 mode-corners, 456 s
+   own checks: 7 of 7 targets passed
+   4 passed, 0 failed
+
+The drop is 0.21% in the partition and 2.01% at the top, as before. The
+sign-off's ``record`` check passed at both levels against
+``runs/signoff.csv`` (17 and 18 items), which counts one check more at each
+level than the run at d02a403, whose ``--record`` wrote that file. The
+partition's mutant draw keeps its six survivors (11, 19, 27, 30, 91 and
+108), within the bar.
+
 The release run
 ~~~~~~~~~~~~~~~
 
-``signoff run --release`` ran on both levels in the same checkout at
+``signoff run --release`` ran on both levels in the checkout at
 d02a403, on the clean run's layouts (``build/so_partition_release``,
 begun once the partition's part of the clean run had passed, and
 ``build/so_top_release``, after the whole clean run, beside ``make
